@@ -25,11 +25,14 @@ STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
 # Stage inputs, beside any files that ORFS_ARGS points to (EXTRA_INPUTS)
 SYNTH_INPUTS = flow/config.mk flow/synth_keep.tcl flow/constraints.tcl scripts/strip_macro_power.py \
-	$(wildcard rtl/*.sv flow/constraints/*.sdc views/cac_tsense*) $(EXTRA_INPUTS)
+	$(wildcard rtl/*.sv views/cac_tsense*) $(EXTRA_INPUTS) \
+	$(filter-out flow/constraints/cac_tree.sdc,$(wildcard flow/constraints/*.sdc))
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/footprint.tcl flow/sensor.tcl flow/macros.tcl \
 	flow/pins.tcl flow/feedthrough.tcl flow/pdn.tcl flow/bumps.tcl
 GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = flow/detail_place.tcl
+CTS_INPUTS = flow/backend.mk flow/cts.tcl flow/post_cts.tcl flow/constraints/cac_tree.sdc
+FINISH_INPUTS = flow/final.tcl
 CI_INPUTS = flow/ci_check.tcl scripts/check_floorplan.py
 
 # Run a stage when the hash of its inputs differs from its stamp
@@ -52,9 +55,9 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan global-place place flow-ci clean
+.PHONY: all synth floorplan bumps global-place place cts grt route finish flow-ci clean
 
-all: place
+all: finish
 
 # Synthesis, from SRAM views without power, with the cell count recorded
 # The flops are swapped for scan flops in the synthesized database (flow/scan_swap.tcl).
@@ -72,6 +75,10 @@ floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(STAMPS)/synth,$(RESULTS)/2_floorplan.odb, \
 		$(ORFS) do-floorplan)
 
+# Copy the bump feed points for sign-off's drop analysis
+bumps: floorplan
+	cp $(REPORTS)/bumps.toml signoff/cac_bumps.toml
+
 # Global placement, with the scan chains stitched at its end
 global-place: floorplan
 	$(call stage,global_place,$(GLOBAL_PLACE_INPUTS),$(STAMPS)/floorplan,$(RESULTS)/3_3_place_gp.odb, \
@@ -80,6 +87,26 @@ global-place: floorplan
 place: global-place
 	$(call stage,place,$(PLACE_INPUTS),$(STAMPS)/global_place,$(RESULTS)/3_place.odb, \
 		$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# Clock trees, with timing repaired after them (flow/post_cts.tcl)
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(STAMPS)/place,$(RESULTS)/4_cts.odb, \
+		$(ORFS) do-4_1_cts do-4_cts)
+
+# Global routing, with repair and antenna diodes
+grt: cts
+	$(call stage,grt,,$(STAMPS)/cts,$(RESULTS)/5_1_grt.odb, \
+		$(ORFS) do-5_1_grt)
+
+# Detailed routing and filler cells
+route: grt
+	$(call stage,route,,$(STAMPS)/grt,$(RESULTS)/5_route.odb, \
+		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Final database, netlist, parasitics and GDS
+finish: route
+	$(call stage,finish,$(FINISH_INPUTS),$(STAMPS)/route,$(RESULTS)/6_final.gds, \
+		$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # Synthesis through global placement, then the checks that CI holds it to
 # The flow check fails on unmatched constraint objects, unconstrained endpoints, illegal

@@ -67,3 +67,6 @@ export SCAN_CHAINS = 16
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and finishing, kept apart so that a change there reruns no earlier stage
+include $(FLOW_DIR)/backend.mk

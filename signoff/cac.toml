@@ -1,5 +1,5 @@
 # Mainmast-CAC sign-off
-include = "signoff/cac.limits.toml"
+include = ["signoff/cac.limits.toml", "signoff/cac_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -10,11 +10,11 @@ gds = "build/cac/results/asap7/cac/base/6_final.gds"
 # Modes
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/cac_func.sdc", "flow/constraints/cac_scan.sdc"]
+sdc = ["flow/constraints/cac_func.sdc", "flow/constraints/cac_scan.sdc", "flow/constraints/cac_tree.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/cac_shift.sdc", "flow/constraints/cac_scan.sdc"]
+sdc = ["flow/constraints/cac_shift.sdc", "flow/constraints/cac_scan.sdc", "flow/constraints/cac_tree.sdc"]
 
 # Line buffer and lens table SRAMs, timed by copies of the kit's views without power
 # (scripts/strip_macro_power.py), because their power is added from [power] macro_mw
@@ -101,6 +101,7 @@ reason = "the flow swaps in scan flip-flops and stitches sixteen chains after sy
 [power]
 workload = "test=workload"
 
-# Feed points of VDD, VSS and VDD_TS at the bump pads (50 um staggered array), empty until the flow's bump
-# placement writes them
-sources = {}
+# The bump feed points in signoff/cac_bumps.toml are a copy of the flow's (make bumps)
+[[rebuilt]]
+committed = "signoff/cac_bumps.toml"
+built = "build/cac/reports/asap7/cac/base/bumps.toml"
