@@ -55,7 +55,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan bumps global-place place cts grt route finish flow-ci clean
+.PHONY: all synth floorplan bumps global-place place cts grt route finish signoff flow-ci clean
 
 all: finish
 
@@ -107,6 +107,11 @@ route: grt
 finish: route
 	$(call stage,finish,$(FINISH_INPUTS),$(STAMPS)/route,$(RESULTS)/6_final.gds, \
 		$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+# Sign-off of the final layout: the command's whole run, then the project's own checks
+# (scan flush and four-state simulations of the final netlist, layout targets, clock slew)
+signoff: finish
+	scripts/signoff.sh
 
 # Synthesis through global placement, then the checks that CI holds it to
 # The flow check fails on unmatched constraint objects, unconstrained endpoints, illegal

@@ -197,7 +197,16 @@ Clocking
 
 The pixel clock enters over the middle of the band, where most of its registers are. The SRAM clock pins sit at the foot of the channels, about 160 um below the read data registers, because the flipped macros put them there. The fabric clock enters on the west edge and reaches both columns, so its trunk to the east column crosses the block. The ring clock stays in the north of the band with the ring client, the register file and the sensor.
 
-The clock tree is built after placement, in a later stage of the flow. That stage should take the SRAM clock pins off the tree builder's macro tree and hang them on the register tree of their channel, so that each SRAM is clocked with the registers that it talks to.
+Clock tree
+----------
+
+The trees are built after detailed placement from BUFx12 in LVT, with sink clusters of at most 20 registers within 40 um. The tree builder estimates clock wires at the M5 resistance of 19 ohm/um (``set_wire_rc -clock -layer M5``) instead of the platform's 51 ohm/um, because the tree routes on M5 and above.
+
+The tree builder gives macros a tree of their own, which clocks them well before their registers. ``flow/cts.tcl`` therefore takes the fourteen SRAM clock pins off ``clk_pix`` before the tree is built, and ``flow/post_cts.tcl`` gives each of them a BUFx12 of its own beside the nearest leaf buffer of the ``clk_pix`` register tree, fed from that leaf's input. The SRAM is then clocked about with the leaf's registers, and its buffer drives the wire of up to 120 um down to the clock pin at the foot of the channel. Each clock port then gets a BUFx12 beside its pin that takes the whole port net, because the port's wire to the root buffers in the core would otherwise see the SDC's driver at about 120 ps of slew.
+
+The slew limit on every clock tree pin is 60 ps, set with ``set_max_transition -clock_path`` in ``flow/constraints/cac_tree.sdc``. That file is read only once the tree exists, by the flow after the tree and by sign-off in both modes. ``scripts/check_clock_slew.tcl`` measures the slew at every clock tree pin of the final layout at each corner and mode, and ``make signoff`` fails where one is over.
+
+After the tree, ``flow/post_cts.tcl`` reads the SDC files again with ``::clock_tree_built`` set, so the port budgets count from the propagated clock arrival. It then lifts the case analysis on ``scan_en`` and declares the port itself a false path, for the flow alone. The shift paths from each scan flop to the next then get hold repair, while the port, timed only against ``clk_pix`` in the functional SDC, does not steer setup repair. The ``shift`` mode times ``scan_en`` at sign-off. Repair of slew, capacitance and fanout, and of setup (5 ps margin) and hold (15 ps margin) at the slow and fast corners, follows.
 
 Scan
 ----
@@ -266,6 +275,16 @@ The Makefile at the project root runs ORFS with ``flow/config.mk`` and keeps eve
      - Global placement, the port buffers beside their pins and the scan chains
    * - ``make place``
      - Resizing and detailed placement, without the regions
+   * - ``make cts``
+     - Clock trees, then the SDC read again and timing repaired at both corners
+   * - ``make grt``
+     - Global routing with repair and antenna diodes
+   * - ``make route``
+     - Detailed routing and filler cells
+   * - ``make finish``
+     - Final database, netlist, SPEF and GDS
+   * - ``make signoff``
+     - The whole flow, then ``signoff run signoff/cac.toml`` and the project's own final checks (``scripts/signoff.sh``)
    * - ``make flow-ci``
      - Synthesis through global placement, then the CI checks
    * - ``make clean``

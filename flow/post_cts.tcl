@@ -26,13 +26,14 @@ proc leaf_buffers {net} {
 }
 
 # Hang each SRAM on the register tree
-# Each SRAM's clock pin joins the net that feeds the nearest leaf buffer of its clock's tree,
-# behind a buffer of its own beside the pin, so that it is clocked about with its registers.
+# Each SRAM gets a buffer of its own beside the nearest leaf buffer of its clock's tree, fed from
+# the leaf's input, so that it is clocked about with the leaf's registers. The buffer drives the
+# long wire down to the SRAM's pin, up to 120 um at the foot of a channel. Fed from the same net
+# but placed at the SRAM, the buffer put the SRAMs 200 ps after their registers at 370 ps slew.
 set sram_buffers {}
 foreach entry $::sram_clocks {
   lassign $entry name root
-  set inst [$block findInst $name]
-  set iterm [$inst findITerm clk]
+  set iterm [[$block findInst $name] findITerm clk]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -50,14 +51,9 @@ foreach entry $::sram_clocks {
     error "post_cts.tcl: no leaf buffer on $root for $name"
   }
   $iterm connect [[$nearest findITerm A] getNet]
-  set macro_box [$inst getBBox]
-  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-    set buffer_x [expr {([$macro_box xMin] - 2 * $dbu) / double($dbu)}]
-  } else {
-    set buffer_x [expr {([$macro_box xMax] + 2 * $dbu) / double($dbu)}]
-  }
-  lappend sram_buffers [list $name [[$nearest getMaster] getName] $buffer_x [expr {$pin_y / double($dbu)}]]
-  puts "CTS: $name/clk joins the input of [$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um away"
+  lassign [$nearest getLocation] x y
+  lappend sram_buffers [list $name [[$nearest getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  puts "CTS: $name/clk beside [$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um away"
 }
 
 # Buffer each SRAM clock pin
@@ -72,6 +68,7 @@ foreach entry $sram_buffers {
 # A port's net runs from the pin to root buffers deep in the core, so with the driver that the
 # SDC assumes its slew reads about 120 ps, twice the clock slew limit. A buffer beside the pin
 # takes the whole net.
+estimate_parasitics -placement
 set core [$block getCoreArea]
 foreach clock {clk_pix clk_fab clk_ring} {
   set box [[$block findBTerm $clock] getBBox]
@@ -96,6 +93,12 @@ read_sdc $::env(CAC_TREE_SDC)
 # into the fabric and ring domains would read tens of ns short; shift mode times it at sign-off.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# Repair slew, capacitance and fanout
+# Case analysis held scan enable constant until now, so its net of 15,449 scan flops and the
+# clock gate enables behind it are buffered here.
+estimate_parasitics -placement
+repair_design_helper
 
 # Repair setup and hold
 estimate_parasitics -placement
