@@ -202,7 +202,7 @@ Clock tree
 
 The trees are built after detailed placement from BUFx12 in LVT, with sink clusters of at most 20 registers within 40 um. The tree builder estimates clock wires at the M5 resistance of 19 ohm/um (``set_wire_rc -clock -layer M5``) instead of the platform's 51 ohm/um, because the tree routes on M5 and above.
 
-The tree builder gives macros a tree of their own, which clocks them well before their registers. ``flow/cts.tcl`` therefore takes the fourteen SRAM clock pins off ``clk_pix`` before the tree is built, and ``flow/post_cts.tcl`` gives each of them a BUFx12 of its own beside the nearest leaf buffer of the ``clk_pix`` register tree, fed from that leaf's input. The SRAM is then clocked about with the leaf's registers, and its buffer drives the wire of up to 120 um down to the clock pin at the foot of the channel. Each clock port then gets a BUFx12 beside its pin that takes the whole port net, because the port's wire to the root buffers in the core would otherwise see the SDC's driver at about 120 ps of slew.
+The tree builder gives macros a tree of their own, and then delays it and the register tree to match, which put the registers 180 ps later and the SRAM clock pins at up to 138 ps of slew. ``flow/cts.tcl`` therefore takes the fourteen SRAM clock pins off ``clk_pix`` before the tree is built, and ``flow/post_cts.tcl`` gives each SRAM a chain of BUFx12 of its own. The clock pins lie at the foot of the channels, up to 120 um from the nearest leaf buffer of the register tree, and each loads 25 fF, so the chain has a buffer every 30 um at most and its last buffer 3 um from the pin. The chain starts on the input net of the nearest leaf buffer, or of one of its parents, whichever is the lowest point from which the tree has at least as many buffers down to its registers as the chain has down to the SRAM. Each SRAM is therefore clocked with its registers or a little before them. That is the safe side, because the SRAM inputs need 50 ps of hold and its read data leaves 218 ps after the clock. Each clock port then gets a BUFx12 beside its pin that takes the whole port net, because the port's wire to the root buffers in the core would otherwise see the SDC's driver at about 120 ps of slew.
 
 The slew limit on every clock tree pin is 60 ps, set with ``set_max_transition -clock_path`` in ``flow/constraints/cac_tree.sdc``. That file is read only once the tree exists, by the flow after the tree and by sign-off in both modes. ``scripts/check_clock_slew.tcl`` measures the slew at every clock tree pin of the final layout at each corner and mode, and ``make signoff`` fails where one is over.
 

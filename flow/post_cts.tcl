@@ -25,12 +25,26 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
+# Find the tree buffer that drives a buffer's input, or nothing at the root
+proc parent_buffer {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match clkbuf* [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # Hang each SRAM on the register tree
-# Each SRAM gets a buffer of its own beside the nearest leaf buffer of its clock's tree, fed from
-# the leaf's input, so that it is clocked about with the leaf's registers. The buffer drives the
-# long wire down to the SRAM's pin, up to 120 um at the foot of a channel. Fed from the same net
-# but placed at the SRAM, the buffer put the SRAMs 200 ps after their registers at 370 ps slew.
-set sram_buffers {}
+# The clock pins lie at the foot of the channels, up to 120 um from the nearest leaf buffer, and
+# load 25 fF. Each SRAM therefore gets its own chain of BUFx12, one every 30 um at most and the
+# last beside the pin, so that its slew stays within the limit at the slow corner. The chain
+# starts on the input net of the nearest leaf or of one of its parents, chosen so that the chain
+# has no more buffers than the tree has from that net down to the registers, which clocks the
+# SRAM with its registers or a little before them. The SRAM inputs need 50 ps of hold, so a late
+# SRAM costs hold buffers, and an early one only costs setup margin on its inputs.
+set step [expr {30 * $dbu}]
+set sram_chains {}
 foreach entry $::sram_clocks {
   lassign $entry name root
   set iterm [[$block findInst $name] findITerm clk]
@@ -50,18 +64,41 @@ foreach entry $::sram_clocks {
   if {$nearest eq ""} {
     error "post_cts.tcl: no leaf buffer on $root for $name"
   }
-  $iterm connect [[$nearest findITerm A] getNet]
-  lassign [$nearest getLocation] x y
-  lappend sram_buffers [list $name [[$nearest getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  puts "CTS: $name/clk beside [$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um away"
+  set tap $nearest
+  set stages 1
+  while {1} {
+    lassign [$tap getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set buffers [expr {max(1, int(ceil($distance / double($step)))) + 1}]
+    set parent [parent_buffer $tap]
+    if {$buffers <= $stages || $parent eq ""} {
+      break
+    }
+    set tap $parent
+    incr stages
+  }
+  $iterm connect [[$tap findITerm A] getNet]
+  lappend sram_chains [list $name [[$nearest getMaster] getName] $x $y $pin_x $pin_y $buffers]
+  puts "CTS: $name/clk from the input of [$tap getName], [format %.1f [expr {$distance / double($dbu)}]] um, $buffers buffers against $stages in the tree"
 }
 
-# Buffer each SRAM clock pin
+# Build the SRAM clock chains
+# Each insert_buffer on the SRAM pin puts the new buffer between the pin and the buffer before.
 estimate_parasitics -placement
-foreach entry $sram_buffers {
-  lassign $entry name master x y
-  insert_buffer -buffer_cell $master -load_pins [get_pins $name/clk] -location [list $x $y] \
-    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+foreach entry $sram_chains {
+  lassign $entry name master x y pin_x pin_y buffers
+  set segments [expr {$buffers - 1}]
+  for {set index 0} {$index < $buffers} {incr index} {
+    if {$index < $segments} {
+      set fraction [expr {$index / double($segments)}]
+    } else {
+      set fraction [expr {1.0 - 3.0 * $dbu / max(abs($pin_x - $x) + abs($pin_y - $y), 3.0 * $dbu)}]
+    }
+    set buffer_x [expr {($x + $fraction * ($pin_x - $x)) / double($dbu)}]
+    set buffer_y [expr {($y + $fraction * ($pin_y - $y)) / double($dbu)}]
+    insert_buffer -buffer_cell $master -load_pins [get_pins $name/clk] -location [list $buffer_x $buffer_y] \
+      -buffer_name ${name}_clock_$index -net_name ${name}_clock_$index
+  }
 }
 
 # Buffer each clock port
@@ -95,10 +132,13 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 # Repair slew, capacitance and fanout
-# Case analysis held scan enable constant until now, so its net of 15,449 scan flops and the
-# clock gate enables behind it are buffered here.
+# Case analysis held scan enable and scan mode constant until now, so their nets, with 15,449
+# scan flops on the first and the scan outputs and clock gates on the second, are buffered here.
+# Scan mode is held at 0 again for timing repair.
+unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 
 # Repair setup and hold
 estimate_parasitics -placement
