@@ -95,7 +95,7 @@ cts: place
 
 # Global routing, with repair and antenna diodes
 grt: cts
-	$(call stage,grt,,$(STAMPS)/cts,$(RESULTS)/5_1_grt.odb, \
+	$(call stage,grt,flow/global_route.tcl,$(STAMPS)/cts,$(RESULTS)/5_1_grt.odb, \
 		$(ORFS) do-5_1_grt)
 
 # Detailed routing and filler cells

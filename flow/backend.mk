@@ -21,3 +21,8 @@ export SETUP_SLACK_MARGIN = 5
 export GDS_ALLOW_EMPTY = fakeram7_.*|cac_tsense
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Global routing
+# Timing is repaired in global_route.tcl.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
