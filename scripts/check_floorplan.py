@@ -404,6 +404,204 @@ def check_settings(check, settings):
                f"adder map '{settings.get('ADDER_MAP_FILE', '?')}', don't use {dont_use}")
 
 
+def find_sensor(block):
+    sensors = [inst for inst in block.getInsts() if inst.getMaster().getName() == "cac_tsense"]
+    return sensors[0] if len(sensors) == 1 else None
+
+
+def corners(box):
+    return box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+
+def overlaps(a, b):
+    return a[2] > b[0] and a[0] < b[2] and a[3] > b[1] and a[1] < b[3]
+
+
+def encloses(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
+
+
+def cell_kind(master):
+    name = master.getName()
+    if master.getType() == "CORE_WELLTAP" or master.getType().startswith("ENDCAP"):
+        return "tap"
+    if name.startswith("DECAP"):
+        return "decap"
+    if master.getType() == "CORE_SPACER":
+        return "filler"
+    return "logic"
+
+
+def check_final_keepout(check, block, sensor):
+    # Count every placed cell, physical-only ones included
+    dbu = block.getDbUnitsPerMicron()
+    box = sensor.getBBox()
+    margin = 5 * dbu
+    keepout = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+    row_ys = {row.getBBox().yMin() for row in block.getRows()}
+    kinds = {"logic": 0, "filler": 0, "decap": 0, "tap": 0}
+    near = []
+    stray = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        kinds[cell_kind(master)] += 1
+        if not inst.isPlaced() or inst.getLocation()[1] not in row_ys:
+            stray.append(inst.getName())
+        elif overlaps(corners(inst.getBBox()), keepout):
+            near.append(inst.getName())
+    total = sum(kinds.values())
+    detail = (f"{len(near)} of {total} cells within 5 um ({kinds['logic']} logic and buffers, {kinds['filler']} fillers, "
+              f"{kinds['decap']} decaps, {kinds['tap']} taps), {len(stray)} off the rows")
+    if near or stray:
+        detail += f", e.g. {(near + stray)[0]}"
+    filled = kinds["filler"] + kinds["decap"] > 0
+    check.item("sensor keepout, every cell", not near and not stray and filled,
+               detail if filled else detail + ", no fillers or decaps, so the rows are not filled yet")
+
+
+def via_levels(shape):
+    via = shape.getTechVia() or (shape.getBlockVia() if isinstance(shape, odb.dbSBox) else shape.getVia())
+    return via.getBottomLayer().getRoutingLevel(), via.getTopLayer().getRoutingLevel(), \
+        f"{via.getBottomLayer().getName()}-{via.getTopLayer().getName()}"
+
+
+def scan_routing(block, sensor_box):
+    # Decode every signal wire once, counting shapes by layer and keeping those over the sensor
+    layers = {}
+    over = []
+    routed = 0
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        routed += 1
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    low, high, name = via_levels(shape)
+                else:
+                    layer = shape.getTechLayer()
+                    low = high = layer.getRoutingLevel()
+                    name = layer.getName()
+                layers[name] = layers.get(name, 0) + 1
+                box = corners(shape.getBox())
+                if overlaps(box, sensor_box):
+                    over.append((net, name, low, high, box))
+    return layers, over, routed
+
+
+def check_sensor_wiring(check, block, sensor, over, routed):
+    # Signal wires may reach into the sensor only onto its own pins, from the pin's layer
+    box = corners(sensor.getBBox())
+    access = {}
+    for iterm in sensor.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for pin in iterm.getMTerm().getMPins():
+            for geometry in pin.getGeometry():
+                layer = geometry.getTechLayer()
+                pitch = layer.getPitch()
+                term = iterm.getBBox()
+                window = (term.xMin() - pitch, term.yMin() - pitch, term.xMax() + pitch, term.yMax() + pitch)
+                access.setdefault(net.getName(), []).append((layer.getRoutingLevel(), window))
+
+    def on_own_pin(net, low, high, shape):
+        inside = (max(shape[0], box[0]), max(shape[1], box[1]), min(shape[2], box[2]), min(shape[3], box[3]))
+        return low == high and any(level == low and encloses(window, inside) for level, window in access.get(net.getName(), []))
+
+    signal = [f"{net.getName()} on {name}" for net, name, low, high, shape in over if not on_own_pin(net, low, high, shape)]
+    pin_wires = len(over) - len(signal)
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            signal += [f"{net.getName()} special wire" for shape in swire.getWires() if overlaps(corners(shape), box)]
+
+    # Supplies may cross only on M8 and M9, with vias down to the sensor's M7 supply pins
+    supply = 0
+    wrong = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if not overlaps(corners(shape), box):
+                    continue
+                if shape.isVia():
+                    low, _, name = via_levels(shape)
+                    allowed = low >= 7
+                else:
+                    name = shape.getTechLayer().getName()
+                    allowed = shape.getTechLayer().getRoutingLevel() >= 8
+                if allowed:
+                    supply += 1
+                else:
+                    wrong.append(f"{net.getName()} on {name}")
+    check.item("sensor free of signal wiring", routed > 0 and not signal and not wrong,
+               ("" if routed else "no routed signal net, ") +
+               f"{len(signal)} signal shapes over the sensor, {pin_wires} ending on its pins; "
+               f"{supply} supply shapes on M8, M9 and the vias from M7 up, {len(wrong)} supply shapes below"
+               + (f", e.g. {(signal + wrong)[0]}" if signal or wrong else ""))
+
+
+def check_signal_layers(check, layers, routed):
+    # Signal wires and vias must stay on M1 to M7
+    high = {name: count for name, count in layers.items()
+            if any(part not in ("M1", "M2", "M3", "M4", "M5", "M6", "M7") for part in name.split("-"))}
+    listing = ", ".join(f"{name} {count}" for name, count in sorted(layers.items(), key=lambda entry: entry[0]))
+    detail = f"{routed} routed signal nets, shapes by layer: {listing}" if routed else "no routed signal net"
+    if high:
+        detail += "; above M7: " + ", ".join(f"{name} {count}" for name, count in sorted(high.items()))
+    check.item("signal wiring layers", routed > 0 and not high, detail)
+
+
+def check_threshold_mix(check, block, limit):
+    # Left out: fillers, decaps, taps and end caps, which carry no logic
+    counts = {"L": 0, "R": 0, "SL": 0}
+    other = []
+    physical = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            continue
+        if cell_kind(master) != "logic":
+            physical += 1
+            continue
+        match = re.search(r"_ASAP7_75t_(L|R|SL)$", master.getName())
+        if match:
+            counts[match.group(1)] += 1
+        else:
+            other.append(master.getName())
+    total = sum(counts.values()) + len(other)
+    share = 100.0 * counts["SL"] / total if total else 100.0
+    check.item("SLVT share", total > 0 and not other and share <= limit,
+               f"{share:.1f}% SLVT of {total} cells, limit {limit:g}% (LVT {counts['L']}, RVT {counts['R']}, "
+               f"SLVT {counts['SL']}, {len(other)} other); {physical} fillers, decaps and taps left out")
+
+
+def check_final(check, block, slvt_limit):
+    sensor = find_sensor(block)
+    if sensor is None:
+        check.item("final layout", False, "no single cac_tsense instance to check around")
+        return
+    print("check_floorplan: decoding the signal wires", flush=True)
+    layers, over, routed = scan_routing(block, corners(sensor.getBBox()))
+    check_final_keepout(check, block, sensor)
+    check_sensor_wiring(check, block, sensor, over, routed)
+    check_signal_layers(check, layers, routed)
+    check_threshold_mix(check, block, slvt_limit)
+
+
 def write_image(block, path):
     # Draw cells by clock domain, the smoother, macros, regions and pins
     import numpy
@@ -471,10 +669,13 @@ def write_image(block, path):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed Mainmast-CAC database to its floorplan targets.")
-    parser.add_argument("odb", help="placed database, with 2_floorplan.odb beside it")
+    parser.add_argument("odb", help="placed or, with --final, routed database, with 2_floorplan.odb beside it")
     parser.add_argument("--floorplan", help="floorplan database for the utilization (default: beside the placed one)")
     parser.add_argument("--report", help="file for the verdicts")
     parser.add_argument("--image", help="PNG of the placement")
+    parser.add_argument("--final", action="store_true",
+                        help="also check the routed layout: keepout, wiring over the sensor, signal layers, SLVT share")
+    parser.add_argument("--slvt-limit", type=float, default=35.0, help="largest SLVT share of the logic cells in percent")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.odb}", flush=True)
@@ -492,6 +693,8 @@ def main():
     check_pins(check, block)
     check_scan(check, block)
     check_layers(check, block, settings)
+    if args.final:
+        check_final(check, block, args.slvt_limit)
     if args.image:
         write_image(block, args.image)
 

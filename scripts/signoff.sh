@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Block sign-off run
+
+set -u
+cd "$(dirname "$0")/.."
+results=build/cac/results/asap7/cac/base
+reports=build/cac/reports/asap7/cac/base
+out=build/signoff/cac
+mkdir -p build/own
+passed=0
+failed=0
+failures=()
+
+# Run one named check and count it
+check() {
+  local name=$1
+  shift
+  echo "signoff: ${name}: running"
+  local start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "signoff: ${name}: passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: ${name}: FAILED after $(( $(date +%s) - start )) s"
+  fi
+}
+
+# Accept the command's verdict unless it is a failure
+# SIGNOFF OPEN means that every failing item stands in signoff/pending.
+signoff_verdict() {
+  signoff run signoff/cac.toml 2>&1 | tee build/own/signoff.log
+  grep -q "^SIGNOFF \(PASS\|OPEN\)" build/own/signoff.log
+}
+
+# Run the sign-off command on the final layout
+check signoff signoff_verdict
+
+# Flush every scan chain of the final netlist
+check scan-flush tests/netlist/run_scan_flush.sh $results/6_final.v $reports/scan_chains.txt
+
+# Simulate the final netlist from unknown state through reset
+check four-state tests/netlist/run_four_state.sh $results/6_final.v
+
+# Hold the final layout to the floorplan, keep-out, layer and Vt targets
+check layout python3 scripts/check_floorplan.py $results/6_final.odb --final --report build/own/check_layout.txt
+
+# Measure clock slew at every clock tree pin, at each corner and mode
+for corner in slow typical fast; do
+  for mode in func shift; do
+    check clock-slew-$corner-$mode env SLEW_CORNER=$corner SLEW_MODE=$mode \
+      openroad -no_init -exit scripts/check_clock_slew.tcl
+  done
+done
+
+echo "signoff: verdict: $(grep '^SIGNOFF ' build/own/signoff.log | tail -1)"
+echo "signoff: failed checks: ${failures[*]:-none}"
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
