@@ -3,16 +3,17 @@
 # Repair slew, capacitance and fanout on the routed estimate
 # The flow's own repair at this stage is skipped (SKIP_INCREMENTAL_REPAIR), because its hold
 # repair kept inserting buffers for hundreds of rounds on one scan input that they did not move.
+# Hold is repaired after the clock tree and again on the routed layout, since a hold round on
+# the global routes took minutes.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Repair setup, then hold within a bounded number of rounds
+# Repair setup
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_iterations 2000
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
