@@ -95,8 +95,12 @@ module cac_ring
   logic        send_active;
 
   // Bypass buffer, entry 0 leaves first
+  // Occupancy is a thermometer code, bit i set while entry i holds a flit. Emptying it shifts in
+  // zeros, so that it settles from an unknown power-up state in simulation as in silicon.
   logic [2:0][16:0] buffer_flit;
-  logic [1:0]       buffer_count;
+  logic [2:0]       buffer_full;
+  logic [2:0]       buffer_last;
+  logic [2:0]       buffer_next;
   logic             buffer_empty;
   logic             buffer_push;
   logic             buffer_pop;
@@ -339,7 +343,7 @@ module cac_ring
   end
 
   // Start a response only between packets and behind every buffered flit
-  assign buffer_empty = buffer_count == 2'd0;
+  assign buffer_empty = !buffer_full[0];
   assign slot_free = !ring_in_valid || flit_consumed || ring_in_sop;
   assign response_start = !rst_ring && client_state == CLIENT_RESPOND && !send_active && buffer_empty && slot_free;
 
@@ -353,26 +357,33 @@ module cac_ring
   end
 
   // Queue flits that meet a response or a waiting flit
-  assign buffer_pop = !response_start && !send_active && !buffer_empty;
+  // The buffer shifts in every cycle without a response, also when empty.
+  assign buffer_pop = !response_start && !send_active;
   assign buffer_push = flit_forward && (response_start || send_active || !buffer_empty);
+
+  // Mark the last full entry and the first free one
+  assign buffer_last = buffer_full & ~{1'b0, buffer_full[2:1]};
+  assign buffer_next = ~buffer_full & {buffer_full[1:0], 1'b1};
 
   always_ff @(posedge clk_ring) begin
     if (buffer_pop) begin
       buffer_flit[0] <= buffer_flit[1];
       buffer_flit[1] <= buffer_flit[2];
     end
-    if (buffer_push && buffer_pop) begin
-      buffer_flit[buffer_count - 2'd1] <= {ring_in_sop, ring_in_data};
-    end else if (buffer_push && buffer_count != 2'd3) begin
-      buffer_flit[buffer_count] <= {ring_in_sop, ring_in_data};
+    for (int entry = 0; entry < 3; entry++) begin
+      if (buffer_push && buffer_pop && buffer_last[entry]) begin
+        buffer_flit[entry] <= {ring_in_sop, ring_in_data};
+      end else if (buffer_push && !buffer_pop && buffer_next[entry]) begin
+        buffer_flit[entry] <= {ring_in_sop, ring_in_data};
+      end
     end
   end
 
   always_ff @(posedge clk_ring) begin
-    if (buffer_push && !buffer_pop && buffer_count != 2'd3) begin
-      buffer_count <= buffer_count + 2'd1;
+    if (buffer_push && !buffer_pop && !buffer_full[2]) begin
+      buffer_full <= {buffer_full[1:0], 1'b1};
     end else if (buffer_pop && !buffer_push) begin
-      buffer_count <= buffer_count - 2'd1;
+      buffer_full <= {1'b0, buffer_full[2:1]};
     end
   end
 
