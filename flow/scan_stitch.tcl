@@ -206,7 +206,7 @@ foreach chain $chains {
   # Drive scan_out through its port buffer where it has one, and drop the tie cell left idle
   set port [$block findBTerm "scan_out\[$index\]"]
   set driver [[$port getNet] getFirstOutput]
-  set gate_net [odb::dbNet_create $block "scan_out_gate_$index"]
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm Y] connect $gate_net
   if { $driver != "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
     set sink [[$driver getInst] findITerm A]
