@@ -91,6 +91,22 @@ from = [
 ]
 reason = "registers copied into the shadows after the capture acknowledge, the request taken after the synchronized request, and the response taken after the synchronized acknowledge; each held from request to acknowledge"
 
+# Code that no legal input reaches
+[[coverage.exclude]]
+module = "cac_cdc"
+text = ["default: begin"]
+reason = "ring_state is only ever assigned its three named encodings, so the case default is unreachable"
+
+[[coverage.exclude]]
+module = "cac_input"
+text = ["default: begin"]
+reason = "the unique case lists all five states that state is ever assigned, so its default is unreachable"
+
+[[coverage.exclude]]
+module = "cac_ring"
+text = ["end else if (payload_consumed) begin"]
+reason = "a packet's flits arrive in consecutive cycles, so a write request never sees an empty cycle between its header and its data flits"
+
 # Scan, stitched in the layout flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

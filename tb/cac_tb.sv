@@ -254,7 +254,10 @@ module cac_tb;
         run_case("tables", 1'b0, 1'b1);
         run_table_race();
       end
-      "parity": run_case("parity", 1'b0, 1'b1);
+      "parity": begin
+        run_case("parity", 1'b0, 1'b1);
+        run_parity_ceiling();
+      end
       "weights": run_case("weights", 1'b0, 1'b1);
       "minimum": run_case("minimum", 1'b0, 1'b0);
       "protocol": run_protocol();

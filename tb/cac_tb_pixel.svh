@@ -262,7 +262,7 @@
   function automatic void pixel_monitor(longint now);
     if (now < pixel_check_from)
       return;
-    if (scan_out !== 16'h0000 && !scan_reported) begin
+    if (scan_mode === 1'b0 && scan_out !== 16'h0000 && !scan_reported) begin
       fail($sformatf("scan_out is %h with scan_mode 0", scan_out));
       scan_reported = 1'b1;
     end

@@ -182,7 +182,10 @@
     if (clocks_running)
       ring_step(ring_edge + 1);
 
+  // In test mode the port reaches the registers without the synchronizer
   function automatic bit ring_in_reset(longint edge_index);
+    if (scan_mode)
+      return edge_index >= ring_reset_fall && edge_index < ring_reset_rise;
     return edge_index >= 2 && !ring_port[slot(edge_index - 2)];
   endfunction
 

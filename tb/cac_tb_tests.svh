@@ -210,6 +210,25 @@
     end
   endtask
 
+  // Three more frames with parity_invert set, as in frame 1 of the parity case, so that
+  // every flagged macro fails on every read and the count stops at its ceiling
+  task automatic run_parity_ceiling();
+    int d;
+    longint start;
+    enter("parity error count up to its ceiling");
+    restore_registers();
+    ring_write(10'h001, 32'h2, 2'b00);
+    register_model[1] = 32'h2;
+    start = later(pixel_last_line_start + case_gap, pix_edge + 8);
+    for (int f = 0; f < 3; f++) begin
+      drive_frame(1, start, case_period, ERROR_NONE, 0, 0, d);
+      start = frame_line[d][case_height - 1] + case_gap;
+    end
+    wait_output(d);
+    check_status(32'h7FFFF);
+    ring_drain();
+  endtask
+
   // Protocol errors
 
   task automatic protocol_trial(string title, longint start, int error_kind, int error_line, int error_x,
@@ -228,6 +247,7 @@
     int writes;
     int d;
     int period;
+    int height;
     longint start;
 
     watchdog_us = 600.0;
@@ -253,7 +273,12 @@
     protocol_trial("start of frame between lines", start, ERROR_USER_AT_LINE, 2, 0, -1, 1'b0, 0, start);
     protocol_trial("short horizontal blanking", start, ERROR_SHORT_BLANKING, 3, 0, -1, 1'b0, 0, start);
 
-    enter("two whole frames at the minimum vertical blanking");
+    enter("two whole frames at the minimum vertical blanking, with FRAME_HEIGHT below 4");
+    height = random_between(STREAM_TEST, 0, 3);
+    ring_write(10'h002, 32'(height), 2'b00);
+    ring_check_register(10'h002);
+    note($sformatf("FRAME_HEIGHT %0d must act as 4", height));
+    start = later(start, pix_edge + 64);
     drive_frame(0, start, period, ERROR_NONE, 0, 0, d);
     start = frame_line[d][case_height - 1] + 3 * frame_flush_period[d] + MIN_LINE_PERIOD;
     drive_frame(0, start, period, ERROR_NONE, 0, 0, d);
@@ -391,6 +416,7 @@
     pixel_wait(at + 1);
     pixel_idle();
     protocol_error(at + 1, FLAG_GAP);
+    pixel_last_line_start = at;
   endtask
 
   // One pixel reset placed relative to a pixel-domain request
@@ -557,6 +583,7 @@
     longint start;
     longint fall;
     longint header;
+    longint frame_edge;
     ring_packet request;
     ring_packet other;
     ring_packet probe;
@@ -580,6 +607,28 @@
     drive_frame(0, start, period, ERROR_NONE, 0, 0, d);
     wait_output(d);
     check_status(0);
+
+    // Rewrite the registers before each reset, so that every capture that completes
+    // takes the case's values, which the frame in the next phase must show. The sweep
+    // ends with resets that come before the start of frame, which capture nothing and
+    // so leave the shadows as the cut captures left them.
+    enter("ring reset at each position around a start of frame");
+    ring_background_load = 0;
+    ring_drain();
+    pixel_wait(later(pixel_last_line_start + 3 * period + MIN_LINE_PERIOD + 8, pix_edge + 2));
+    for (int offset = 3; offset >= -4; offset--) begin
+      restore_registers();
+      frame_edge = ring_edge + 6;
+      ring_reset_pulse(frame_edge + offset, 4);
+      while (ring_edge < frame_edge)
+        @(posedge clk_ring);
+      provoke_gap();
+      ring_reset_settle();
+      check_status(0);
+      ring_check_register(10'h002);
+      pixel_wait(later(pixel_last_line_start + MIN_LINE_PERIOD + 8, pix_edge + 2));
+    end
+    restore_registers();
 
     enter("start of frame while the ring domain is in reset, among passing packets");
     start = pix_edge + edges_for_ns(1500.0);
@@ -863,8 +912,9 @@
     int unwritable [7] = '{'h000, 'h008, 'h009, 'h00A, 'h01D, 'h030, 'h3FF};
     int writable [$];
     longint start;
+    longint header;
 
-    watchdog_us = 100.0;
+    watchdog_us = 200.0;
     start_block();
     ring_background_load = 20;
     for (int a = 0; a < 48; a++)
@@ -914,6 +964,35 @@
     ring_write(10'h001, 32'h0, 2'b00);
     ring_read(10'h009, 2'b00, 32'h9C4);
 
+    // Keep scan_mode up until the synchronizer has passed the released port, so that
+    // the reset acts only once
+    enter("ring reset in test mode, which acts at the edge that samples the port");
+    ring_background_load = 0;
+    ring_drain();
+    @(posedge clk_ring);
+    scan_mode = 1'b1;
+    start = ring_edge + 4;
+    ring_reset_pulse(start, 4);
+    first = ring_request(1'b0, 10'h000, 32'h0);
+    second = ring_request(1'b0, 10'h000, 32'h0);
+    first.start_edge = start;
+    second.start_edge = ring_reset_rise;
+    ring_script.push_back(first);
+    ring_script.push_back(second);
+    ring_wait(first);
+    ring_wait(second);
+    while (ring_edge < ring_reset_rise + 4)
+      @(posedge clk_ring);
+    scan_mode = 1'b0;
+    if (!first.forwarded)
+      fail("a read sampled with the ring reset port low in test mode was not passed on");
+    if (!second.answered || second.read_data != 32'hCAC0_0100)
+      fail("a read at the first edge after a test-mode ring reset was not answered with ID");
+    register_image_reset();
+    ring_check_register(10'h003);
+    ring_check_register(10'h020);
+    ring_background_load = 20;
+
     enter("lens table writes while the pixel path is idle");
     ring_write(10'(random_between(STREAM_TEST, 'h100, 'h1FF)), random32(STREAM_TEST), 2'b00);
     ring_write(10'(random_between(STREAM_TEST, 'h200, 'h2FF)), random32(STREAM_TEST), 2'b00);
@@ -954,6 +1033,43 @@
     ring_wait(other);
     ring_idle(20);
     ring_check_register(10'h004);
+
+    enter("write cut short right after its header");
+    start = ring_edge + 3;
+    first = ring_request(1'b1, 10'h004, 32'h0000_0456);
+    void'(first.flits.pop_back());
+    void'(first.flits.pop_back());
+    first.plan = PLAN_SILENT;
+    other = ring_foreign_packet();
+    first.start_edge = start;
+    other.start_edge = start;
+    ring_script.push_back(first);
+    ring_script.push_back(other);
+    ring_wait(other);
+    ring_idle(20);
+    ring_check_register(10'h004);
+
+    // Move the last flit of a write from four cycles before a start of frame to
+    // eight after it, across the shadow capture, which holds the write back
+    enter("register writes around a start of frame");
+    for (int lead = -4; lead <= 8; lead++) begin
+      header = ring_edge + 12;
+      value = 32'(random_between(STREAM_TEST, 0, 8191));
+      first = ring_request(1'b1, 10'h003, value);
+      first.start_edge = header;
+      ring_script.push_back(first);
+      while (ring_edge < header + 2 - lead)
+        @(posedge clk_ring);
+      provoke_gap();
+      ring_wait(first);
+      if (!first.answered || first.status != 2'b00)
+        fail($sformatf("write %0d cycles after a start of frame was not answered with status 00", lead));
+      else
+        register_image[3] = value;
+      ring_check_register(10'h003);
+      pixel_wait(later(pixel_last_line_start + MIN_LINE_PERIOD + 8, pix_edge + 2));
+    end
+    check_status(0);
 
     enter("request with extra flits");
     start = ring_edge + 3;
