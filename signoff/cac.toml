@@ -2,9 +2,13 @@
 include = ["signoff/cac.limits.toml", "signoff/cac_bumps.toml"]
 design = "design.json"
 
+# The final database by default; -D stage=5_1_grt judges the netlist of an earlier stage
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/cac/results/asap7/cac/base/1_2_yosys.v"
-odb = "build/cac/results/asap7/cac/base/6_final.odb"
+odb = "build/cac/results/asap7/cac/base/$stage.odb"
 gds = "build/cac/results/asap7/cac/base/6_final.gds"
 
 # Modes
@@ -44,9 +48,9 @@ reason = "asynchronous reset ports, each sampled by a two-stage synchronizer in 
 
 [[crossing]]
 scheme = "other"
-from = ["rst_pix_n", "rst_fab_n", "rst_ring_n"]
+from = ["rst_fab_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets as synchronous inputs"
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets as synchronous inputs; the shift SDC times rst_pix_n and rst_ring_n against their clocks"
 
 # Scan enable
 [[crossing]]
@@ -63,14 +67,15 @@ from = [
   "u_reset_pix.second*",
   "u_reset_ring.second*",
   "u_cdc.capture_request*",
-  "u_cdc.capture_acknowledge*",
+  "u_cdc.capture_busy*",
   "u_cdc.ring_request*",
   "u_cdc.pixel_acknowledge*",
   "u_ring.control[1]*",
 ]
 reason = "single-bit levels, each through a two-stage cac_sync into the other domain"
 
-# Words held still by the handshakes
+# Words held still by the handshakes. Synthesis names the spatial and luma tables after the ring_config
+# output that they drive.
 [[crossing]]
 scheme = "qualified"
 from = [
@@ -81,10 +86,9 @@ from = [
   "u_ring.radius_shift*",
   "u_ring.blend_weight*",
   "u_ring.lum_shift*",
-  "u_ring.spatial*",
-  "u_ring.luma*",
+  "u_ring.ring_config*",
   "u_ring.request_address*",
-  "u_ring.request_write*",
+  "u_ring.request_is_write*",
   "u_ring.write_low*",
   "u_ring.write_high*",
   "u_cdc.pixel_response_*",
