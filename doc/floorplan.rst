@@ -208,6 +208,15 @@ The slew limit on every clock tree pin is 60 ps, set with ``set_max_transition -
 
 After the tree, ``flow/post_cts.tcl`` reads the SDC files again with ``::clock_tree_built`` set, so the port budgets count from the propagated clock arrival. It then lifts the case analysis on ``scan_en`` and declares the port itself a false path, for the flow alone. The shift paths from each scan flop to the next then get hold repair, while the port, timed only against ``clk_pix`` in the functional SDC, does not steer setup repair. The ``shift`` mode times ``scan_en`` at sign-off. Repair of slew, capacitance and fanout, and of setup (5 ps margin) and hold (15 ps margin) at the slow and fast corners, follows.
 
+Routing
+-------
+
+Signals route on M2 to M7 with the platform's layer adjustment of 0.25. Global routing of the first trees used 15% of the routing resources with no overflow, most on M6 (28%), which carries the feedthrough, and on M2 (23%).
+
+The flow's own repair at global routing is switched off (``SKIP_INCREMENTAL_REPAIR``), and ``flow/global_route.tcl`` repairs slew, capacitance and fanout, and then setup with a 5 ps margin, on the global routes. It leaves hold alone. The flow's hold repair at this stage inserted a buffer in every round for over 400 rounds on one fabric scan input that the buffers did not move, and a hold round on the global routes took minutes. Hold is repaired after the clock tree with a 15 ps margin, and again on the routed layout.
+
+Detailed routing, antenna repair and filler cells are the flow's own. ``flow/eco.tcl`` then repairs the routed layout as a stage of its own (``make eco``). It extracts the parasitics with OpenRCX, repairs hold with a 5 ps margin and then setup, each in at most 500 rounds, legalizes the new cells, reroutes every net whose pins changed or moved, and fills the rows again. It starts from the filled routing (``5_3_fillcell.odb``) and writes ``5_route.odb``, which the final stage reads, so rerunning it never repairs a repaired layout.
+
 Scan
 ----
 
@@ -281,6 +290,8 @@ The Makefile at the project root runs ORFS with ``flow/config.mk`` and keeps eve
      - Global routing with repair and antenna diodes
    * - ``make route``
      - Detailed routing and filler cells
+   * - ``make eco``
+     - Hold and setup repair on the routed layout (``flow/eco.tcl``)
    * - ``make finish``
      - Final database, netlist, SPEF and GDS
    * - ``make signoff``

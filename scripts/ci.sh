@@ -33,6 +33,19 @@ signoff_ok() {
 
 mkdir -p build/ci
 
+# Start the flow through global placement beside the source checks
+# Neither waits for the other, and together they take about as long as the longer one.
+rm -f build/ci/flow.status
+( make flow-ci > build/ci/flow.log 2>&1; echo $? > build/ci/flow.status ) &
+flow_job=$!
+
+# Report the flow's log and status
+flow_result() {
+  wait "$flow_job"
+  cat build/ci/flow.log
+  [ "$(cat build/ci/flow.status 2>/dev/null)" = 0 ]
+}
+
 # Model, with the committed cases held to it
 check model python3 model/test_model.py
 
@@ -42,11 +55,11 @@ check unit-pipe tests/unit/run_pipe.sh rtl
 check unit-smooth tests/unit/run_smooth.sh
 check unit-correction tests/unit/run_correction.sh sim
 
-# Sign-off of the sources: lock, design, bench and mutants
-check signoff-function signoff_ok build/ci/function.log run signoff/cac.toml --only lock,design,bench,mutants --out build/signoff/function
+# Sign-off of the sources: lock, design, bench, mutants and coverage
+check signoff-function signoff_ok build/ci/function.log run signoff/cac.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Flow through global placement with its own checks
-check flow make flow-ci
+check flow flow_result
 
 # Constraints and taps on the placed database
 check signoff-early signoff_ok build/ci/early.log run signoff/cac.toml --early build/cac/results/asap7/cac/base/3_3_place_gp.odb
