@@ -91,7 +91,8 @@ module cac_ring
   // Response held for sending
   logic [15:0] reply_header;
   logic [31:0] reply_data;
-  logic [1:0]  send_position;
+  logic        send_low;
+  logic        send_high;
   logic        send_active;
 
   // Bypass buffer, entry 0 leaves first
@@ -130,7 +131,7 @@ module cac_ring
   // Classify the arriving flit
   assign header_in = ring_in_valid && ring_in_sop;
   assign header_for_node = header_in && ring_in_data[15:12] == ring_node_id && !ring_in_data[11];
-  assign send_active = send_position == 2'd1 || send_position == 2'd2;
+  assign send_active = send_low || send_high;
   assign client_free = !rst_ring && !send_active && (client_state == CLIENT_IDLE || client_state == CLIENT_DATA_LOW || client_state == CLIENT_DATA_HIGH);
   assign take_header = header_for_node && client_free;
 
@@ -348,12 +349,12 @@ module cac_ring
   assign response_start = !rst_ring && client_state == CLIENT_RESPOND && !send_active && buffer_empty && slot_free;
 
   // Send the response to its end, also through a reset
+  // The two data flits follow the header through a shift register rather than a state register,
+  // because synthesis re-encodes a state register without reset and the re-encoded one can power
+  // up in a state that it never leaves.
   always_ff @(posedge clk_ring) begin
-    case (send_position)
-      2'd1: send_position <= 2'd2;
-      2'd2: send_position <= 2'd0;
-      default: send_position <= response_start ? 2'd1 : 2'd0;
-    endcase
+    send_low <= response_start;
+    send_high <= send_low;
   end
 
   // Queue flits that meet a response or a waiting flit
@@ -393,11 +394,11 @@ module cac_ring
       ring_out_valid <= 1'b1;
       ring_out_sop <= 1'b1;
       ring_out_data <= reply_header;
-    end else if (send_position == 2'd1) begin
+    end else if (send_low) begin
       ring_out_valid <= 1'b1;
       ring_out_sop <= 1'b0;
       ring_out_data <= reply_data[15:0];
-    end else if (send_position == 2'd2) begin
+    end else if (send_high) begin
       ring_out_valid <= 1'b1;
       ring_out_sop <= 1'b0;
       ring_out_data <= reply_data[31:16];
