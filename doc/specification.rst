@@ -270,3 +270,8 @@ Feedthrough
 -----------
 
 The eastbound channel (576 data bits and valid) and the westbound credits (8 bits) each pass two register stages, the first next to the input edge and the second next to the output edge. The valid and credit stages are reset by the fabric domain reset, and the data stages have no reset. The delay is exactly two ``clk_fab`` cycles each way, as :doc:`interface` gives by sampling edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8439118. A later change to rtl/ needs a reason from a report, a review or a failing test, and the commit that makes it names that reason.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Figures are from the run's own reports at the stage reached, at the slow corner. Area is of standard cells with taps and buffers: at synthesis for synth-1, at the floorplan for place-1 and at detailed placement for place-2.
+Each row is one run of the flow that decided something. Figures are from the run's own reports at the stage reached, at the slow corner. Area is of standard cells with taps and buffers: at synthesis for synth-1, at the floorplan for place-1, at detailed placement for place-2 and place-3, and in the final layout for route-1 and signoff-1. Hold for cts-1 is the flow's worst over the slow and fast corners; signoff-1 gives the sign-off command's figures.
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +51,30 @@ Each row is one run of the flow that decided something. Figures are from the run
      -
      -
      - 15,400
+   * - :doc:`cts-1`
+     - 68046ba
+     - clock tree
+     - -0.03
+     - 0.00
+     - +9.9
+     -
+     -
+     -
+   * - :doc:`route-1`
+     - 381ea54
+     - detailed routing, GDS
+     - +5.2 (global routing)
+     - 0.00
+     - -34.3 (global routing)
+     - 0
+     - 0 (router)
+     - 16,664
+   * - :doc:`signoff-1`
+     - 381ea54
+     - sign-off command, in parts
+     - -22.5
+     - -0.11
+     - -37.1 (FF)
+     -
+     - 259 (deck, 230 of 1,148 windows)
+     - 16,664
