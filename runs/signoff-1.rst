@@ -42,9 +42,12 @@ Results
    * - corners, parasitics
      - pass
      -
-   * - clocks, sdc, constrained, exceptions
-     - not judged
-     - the timing part was still in its constraint audit (one session of over 25 minutes) when this record was written
+   * - sdc, constrained, exceptions
+     - pass
+     - 66,384 timed endpoints, 26 exceptions covering 2,064 endpoints
+   * - clocks
+     - open
+     - register clock pins up to 145.8 ps at TT against 60 ps (44 pins, the ring configuration registers worst); ``clk_fab`` port skew 50.8 ps against 50 ps at the fabric reset synchronizer
 
 Timing
 ------
