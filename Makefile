@@ -103,17 +103,19 @@ route: grt
 	$(call stage,route,,$(STAMPS)/grt,$(RESULTS)/5_route.odb, \
 		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Hold and setup repair on the routed layout, from the filled routing into 5_route.odb
+# Hold and setup repair on the routed layout, from the filled routing into 5_4_eco.odb
+# The final stage does not read it yet: its first run on a routed layout inserted no hold buffer
+# and stopped in the incremental global route (runs/route-1).
 eco: route
-	$(call stage,eco,flow/eco.tcl,$(STAMPS)/route,$(RESULTS)/5_route.odb, \
+	$(call stage,eco,flow/eco.tcl,$(STAMPS)/route,$(RESULTS)/5_4_eco.odb, \
 		rm -f $(LOGS)/5_4_eco.log; \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null; \
 		grep "^ECO: " $(LOGS)/5_4_eco.log; \
-		grep -q "^ECO: after repair" $(LOGS)/5_4_eco.log && [ -f $(RESULTS)/5_route.odb ])
+		grep -q "^ECO: after repair" $(LOGS)/5_4_eco.log && [ -f $(RESULTS)/5_4_eco.odb ])
 
 # Final database, netlist, parasitics and GDS
-finish: eco
-	$(call stage,finish,$(FINISH_INPUTS),$(STAMPS)/eco,$(RESULTS)/6_final.gds, \
+finish: route
+	$(call stage,finish,$(FINISH_INPUTS),$(STAMPS)/route,$(RESULTS)/6_final.gds, \
 		$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # Sign-off of the final layout: the command's whole run, then the project's own checks

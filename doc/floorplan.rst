@@ -213,9 +213,9 @@ Routing
 
 Signals route on M2 to M7 with the platform's layer adjustment of 0.25. Global routing of the first trees used 15% of the routing resources with no overflow, most on M6 (28%), which carries the feedthrough, and on M2 (23%).
 
-The flow's own repair at global routing is switched off (``SKIP_INCREMENTAL_REPAIR``), and ``flow/global_route.tcl`` repairs slew, capacitance and fanout, and then setup with a 5 ps margin, on the global routes. It leaves hold alone. The flow's hold repair at this stage inserted a buffer in every round for over 400 rounds on one fabric scan input that the buffers did not move, and a hold round on the global routes took minutes. Hold is repaired after the clock tree with a 15 ps margin, and again on the routed layout.
+The flow's own repair at global routing is switched off (``SKIP_INCREMENTAL_REPAIR``), and ``flow/global_route.tcl`` repairs slew, capacitance and fanout, and then setup with a 5 ps margin, on the global routes. It leaves hold alone. The flow's hold repair at this stage inserted a buffer in every round for over 400 rounds on one fabric scan input that the buffers did not move, and a hold round on the global routes took minutes. Hold is repaired after the clock tree with a 15 ps margin.
 
-Detailed routing, antenna repair and filler cells are the flow's own. ``flow/eco.tcl`` then repairs the routed layout as a stage of its own (``make eco``). It extracts the parasitics with OpenRCX, repairs hold with a 5 ps margin and then setup, each in at most 500 rounds, legalizes the new cells, reroutes every net whose pins changed or moved, and fills the rows again. It starts from the filled routing (``5_3_fillcell.odb``) and writes ``5_route.odb``, which the final stage reads, so rerunning it never repairs a repaired layout.
+Detailed routing, antenna repair and filler cells are the flow's own. ``flow/eco.tcl`` (``make eco``) is meant to repair the routed layout as a stage of its own. It extracts the parasitics with OpenRCX, repairs hold with a 5 ps margin and then setup, each in at most 500 rounds, legalizes the new cells, reroutes every net whose pins changed or moved, fills the rows again and writes ``5_4_eco.odb``. It does not work yet. On the first routed layout it inserted no hold buffer (51 cells resized, hold still -16.1 ps) and then stopped in the incremental global route with GRT-0116, so the final stage still reads the routed layout directly.
 
 Scan
 ----
@@ -291,7 +291,7 @@ The Makefile at the project root runs ORFS with ``flow/config.mk`` and keeps eve
    * - ``make route``
      - Detailed routing and filler cells
    * - ``make eco``
-     - Hold and setup repair on the routed layout (``flow/eco.tcl``)
+     - Hold and setup repair on the routed layout (``flow/eco.tcl``), not yet working and not read by the final stage
    * - ``make finish``
      - Final database, netlist, SPEF and GDS
    * - ``make signoff``

@@ -3,7 +3,7 @@
 # Repair slew, capacitance and fanout on the routed estimate
 # The flow's own repair at this stage is skipped (SKIP_INCREMENTAL_REPAIR), because its hold
 # repair kept inserting buffers for hundreds of rounds on one scan input that they did not move.
-# Hold is repaired after the clock tree and again on the routed layout, since a hold round on
+# Hold is repaired after the clock tree instead, since a hold round on
 # the global routes took minutes.
 estimate_parasitics -global_routing
 repair_design_helper

@@ -37,7 +37,14 @@ Detailed routing took 96 minutes on eight threads, with a peak of 34 GB, and end
    [INFO ANT-0002] Found 0 net violations.
    Elapsed time: 1:36:10[h:]min:sec. CPU time: user 39280.14 sys 2225.96 (719%). Peak memory: 34474068KB.
 
-The final stage (fill, final report and GDS merge) was started directly with the flow's own targets, without the repair stage on the routed layout (``make eco``), which would have taken about half an hour more. ``flow/eco.tcl`` therefore has not run on a routed database yet: it ran through on the globally routed database, where it found 3,233 nets to reroute and had no wires to extract, with detailed routing left out.
+The final stage (fill, final report and GDS merge) was started directly with the flow's own targets, without the repair stage on the routed layout, to leave time for the sign-off run. That stage (``make eco``) was then run on this layout and failed. After extraction it read hold at -70.0 ps on 825 endpoints, inserted no hold buffer in 500 rounds (51 cells resized, -16.1 ps left, RSZ-0064), found 1,989 nets to reroute and stopped in the incremental global route:
+
+.. code-block:: text
+
+   ECO: 1989 nets to reroute
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The global route of a detail-routed database is not loaded when the incremental route starts, which is the likely cause. The stage now writes ``5_4_eco.odb``, which the final stage does not read, so that ``make finish`` and ``make signoff`` do not depend on it.
 
 The flow's own drop analysis in the final report read 66.5% worst and 8.8% average on VDD (0.419 V and 0.056 V at 0.63 V). It uses the flow's power estimate, not the sign-off workload, and the sign-off drop analysis could not run on this netlist (:doc:`signoff-1`), so the figure is only a warning that the grid needs a look.
 
