@@ -1,7 +1,7 @@
 Sign-off 1: first judgement of the routed block
 ===============================================
 
-The sign-off command judged the layout of :doc:`route-1` (commit 381ea54) in five parts run side by side, each with ``--only`` and its own ``--out``: timing, layout, decks, logic, and the source checks. The repair stage on the routed layout (``make eco``) was not run on this layout, to leave time for the judgement, so hold is as the router left it. The source checks were run on commit 8439118, whose RTL differs only in the ring client's response sender. No whole ``signoff run`` or ``make signoff`` has been made yet, so there is no verdict line and no ``runs/signoff.csv``.
+The sign-off command judged the layout of :doc:`route-1` (commit 381ea54) in five parts run side by side, each with ``--only`` and its own ``--out``: timing, layout, decks, logic, and the source checks. The repair stage on the routed layout (``make eco``) was not run on this layout before the judgement, so hold is as the router left it. Run afterwards, it failed (:doc:`route-1`). The source checks were run on commit 8439118, whose RTL differs only in the ring client's response sender. No whole ``signoff run`` or ``make signoff`` has been made yet, so there is no verdict line and no ``runs/signoff.csv``.
 
 Results
 -------
