@@ -61,7 +61,7 @@ The worst setup path is the one that placement found: a shadow configuration reg
    fail hold/func/FF: -0.037134 ns (at least 0), u_linebuf.read_register[372]$_DFFE_PP_/QN
         to u_linebuf.u_line5_odd.u_macro/wd_in[21]; 107 of 32537 endpoints miss, by 1.16 ns in all
 
-The hold misses are on the write data of the line buffer SRAMs at the east end, whose clock chains are three buffers longer than the register tree above them (:doc:`cts-1`). Paths through the SRAMs are estimates, since their timing views are typical only. Global routing had read -34.3 ps of hold before detailed routing.
+The hold misses are on the write data of the line buffer SRAMs at the east end, whose clock chains have up to four buffers more than the register tree (12 against 8 for line 5 odd) above them (:doc:`cts-1`). Paths through the SRAMs are estimates, since their timing views are typical only. Global routing had read -34.3 ps of hold before detailed routing.
 
 Layout
 ------
