@@ -129,7 +129,7 @@ On the final netlist of route 2 (runs/route-2) it passed in 29 s:
 Faults seen by the new checks
 -----------------------------
 
-Each new check was seen to fail once on a bad input. The RTL faults were planted in a scratch copy of the RTL, each behind its own plusarg, and the runs were repeated with each plusarg on. Without a plusarg the scratch copy passed the same runs. The RTL itself is unchanged.
+Each new check was seen to fail once on a bad input. The RTL faults were planted in a scratch copy of the RTL, each behind its own plusarg, and the runs were repeated with each plusarg on. Without a plusarg the scratch copy passed the same runs. The RTL itself is unchanged. The last two rows come from one build of a scratch copy of the current RTL, in which all fourteen runs of ``tb/runs.txt`` were repeated with each plusarg. The clock-gate fault of the row above them was planted again in that build (pixel path clock enable held low through the pixel reset), and no run caught it.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +165,12 @@ Each new check was seen to fail once on a bad input. The RTL faults were planted
    * - ``power_up`` and ``random_start``: random start
      - Pixel path clock gates closed during the reset (``cac_input``)
      - PASS, not caught: the valid flags of the pixel path are in ungated registers, so the random data left in the gated ones never reaches an output
+   * - ``power_up`` and ``random_start``: random start
+     - Parity error count of ``STATUS`` left out of the pixel reset (``cac_linebuf``)
+     - ``random_start``: ``STATUS is 00051d70, expected 00000000``. ``power_up``: ``STATUS is 010d527a, expected 01080000`` from the random start and ``010fffff`` from all ones. FAIL in all three, and the eleven runs from the all-zero start passed, since the count powers up at its reset value there
+   * - ``power_up`` and ``random_start``: random start
+     - ``SENSOR`` register left out of the ring reset (``cac_ring``)
+     - ``power_up`` from the random start: ``read 009 returned 000007a3, expected 00000000``, FAIL. ``random_start`` and ``power_up`` from all ones: PASS, not caught. ``CONTROL`` powered up with the sensor enabled in all three runs, so the register sampled the sensor before the reset cleared ``CONTROL``, and the sensor reads 0 until it has settled
 
 Open points
 -----------
@@ -172,6 +178,7 @@ Open points
 - A start of frame that a protocol error abandons closes the lens table write window, and the window opens again only after a whole frame has left or at the end of a pixel reset. The interface names only those two windows, so the RTL follows it, but a lens table write after a protocol error is refused with status 10 although the pixel path is idle. ``power_up`` resets the pixel domain again before it loads the tables for this reason.
 - Which frame a register write acts from near a start of frame is not tested (design review C2).
 - The testbench sees a shadow capture that a reset cut only through later register writes and the next frame. It cannot read the shadow registers.
+- The random starts are seen to fail on power-up contents that reach ``STATUS``, but not on those left in the gated registers of the pixel path, and on an unreset ``SENSOR`` register only when the sensor has settled before the reset, as in one of the three random-start runs.
 - The sign-off command runs the two ``power_up`` runs only in its coverage and mutant checks, not on the netlists.
 - The feedthrough simulation stops ``clk_pix`` and ``clk_ring`` and uses cells without delay. Timing of the feedthrough is left to the sign-off timing checks.
 - The ``cac_cdc`` unit bench moves its reset in steps of 1.7 ns, which is every second ``clk_pix`` cycle. The top-level runs sweep every ``clk_pix`` cycle for the pixel reset.
