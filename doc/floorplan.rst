@@ -258,13 +258,23 @@ Clock tree
 
 The trees are built after detailed placement from BUFx12 in LVT, with sink clusters of at most 20 registers within 40 um. The tree builder estimates clock wires at the M5 resistance of 19 ohm/um (``set_wire_rc -clock -layer M5``) instead of the platform's 51 ohm/um, because the tree routes on M5 and above.
 
-The tree builder gives macros a tree of their own, and then delays it and the register tree to match, which put the registers 180 ps later and the SRAM clock pins at up to 138 ps of slew. ``flow/cts.tcl`` therefore takes the fourteen SRAM clock pins off ``clk_pix`` before the tree is built, and ``flow/post_cts.tcl`` gives each SRAM a chain of BUFx12 of its own. The clock pins lie at the foot of the channels, up to 120 um from the nearest leaf buffer of the register tree, and each loads 25 fF, so the chain has a buffer every 30 um at most and its last buffer 3 um from the pin. The chain starts on the input net of a buffer of the register tree. That buffer is picked from the propagated clock arrivals, with 35 ps for each chain buffer, as the one from which the SRAM is clocked a little before its registers with the fewest buffers. A chain stage takes 31 to 33 ps at the slow corner, and the tree covers the same distance faster, so the SRAMs far from the root start near the top of the tree, with chains of up to 16 buffers. Early is the safe side, because the SRAM inputs need 50 ps of hold and its read data leaves 218 ps after the clock. Each clock port then gets a BUFx12 beside its pin that takes the whole port net, because the port's wire to the root buffers in the core would otherwise see the SDC's driver at about 120 ps of slew.
+The tree builder gives macros a tree of their own, and then delays it and the register tree to match, which put the registers 180 ps later and the SRAM clock pins at up to 138 ps of slew. ``flow/cts.tcl`` therefore takes the fourteen SRAM clock pins off ``clk_pix`` before the tree is built, and ``flow/post_cts.tcl`` gives each SRAM a chain of BUFx12 of its own. The clock pins lie at the foot of the channels, up to 120 um from the nearest leaf buffer of the register tree, and each loads 25 fF, so the chain has a buffer every 30 um at most and its last buffer 3 um from the pin. The chain runs down the channel 3 um off the macro's side and reaches the channel at the height of its first buffer, or just above or below the macros that it would cross there. A straight line put chain buffers on the macros, and their legalization left one stage of about 80 um at 84 ps of slew (runs/signoff-3). The chain starts on the input net of a buffer of the register tree. That buffer is picked from the propagated clock arrivals, with 35 ps for each chain buffer, as the one from which the SRAM is clocked a little before its registers with the fewest buffers. A chain stage takes 31 to 33 ps at the slow corner, and the tree covers the same distance faster, so the SRAMs far from the root start near the top of the tree, with chains of up to 16 buffers. Early is the safe side, because the SRAM inputs need 50 ps of hold and its read data leaves 218 ps after the clock. Each clock port then gets a BUFx12 beside its pin that takes the whole port net, because the port's wire to the root buffers in the core would otherwise see the SDC's driver at about 120 ps of slew.
 
 On the first routed layout the pixel clock's port buffer still drove 133 um of wire to the root buffers and the SRAM chains that start beside them, and their inputs read 217 ps of slew. Where the net from a port buffer reaches more than 45 um to the median of its loads, ``flow/post_cts.tcl`` therefore adds a BUFx12 every 30 um at most on the straight line between them. With several loads the last of these stands at their median and drives them all, so every branch keeps the same number of buffers.
 
-The tree builder's nets above the leaves span up to 185 um, and some leaves 165 um, at up to 230 ps of slew at the slow corner, although its sink clusters keep to 40 um in the core. Neither a slew limit on its characterization nor a buffer distance changed that (runs/cts-3). ``flow/post_cts.tcl`` therefore takes every clock net with more than 45 ps at a load on the placement's estimate, cuts its loads into groups of 40 um or less (half the net's span where that is smaller), and puts a BUFx12 at each group's centre, with a repeater every 30 um on the way from the driver. Three rounds run before the groups are balanced and two after. The margin to 60 ps allows for the routed wires, and the groups' registers get a stage or more of delay, which the balancing partly takes up.
+The fabric clock's registers sit in the two feedthrough columns at the west and east edges, with their sixteen clock gates in the SRAM channels beside the columns, and its port is on the west edge. The tree builder put its root at the centre of all of them, so the west column was clocked through a trunk to the middle of the block and back. With the slew repair and the balancing below, the fabric registers were then clocked about 950 ps after the port at the slow corner, and sign-off's 5% derates took some 100 ps of setup from the ports into the columns and as much of hold (runs/signoff-3). ``flow/post_cts.tcl`` therefore replaces the tree builder's buffers above the fabric gates and registers by a top of its own:
 
-The tree builder balances each clock to the clock pins of its gates rather than to the registers below them. This left the registers under the four pixel clock gates 30 to 45 ps before the free registers, and the groups under the sixteen fabric gates spread over 90 ps. After the ports are buffered, ``flow/post_cts.tcl`` therefore measures the mean arrival of each group of a clock (its free registers, the registers under each gate, and each SRAM) and delays every group more than 15 ps ahead of the latest one with BUFx12 in front of its gate's clock pin or at the head of the SRAM's chain. A late SRAM gets a new chain from higher up the tree instead. Three passes of measurement and insertion leave the group means of each clock within 16 ps of each other, and the fabric port registers within 17 ps.
+- a BUFx12 beside the port drives a trunk east, with a repeater at most 65 um apart, each moved along the trunk to the nearest place that no macro covers (the channels), up to a hub at the centre of the east column's sinks;
+- a string of as many BUFx12 at the centre of the west column's sinks drives the west gates and registers, so that both columns see the same number of stages;
+- sinks in the middle third of the block, the reset synchronizer's two flops, hang on the nearest trunk repeater.
+
+The tree builder's trees below the gates stay as they are, and the balancing below evens out the rest.
+
+The tree builder's nets above the leaves span up to 185 um, and some leaves 165 um, at up to 230 ps of slew at the slow corner, although its sink clusters keep to 40 um in the core. Neither a slew limit on its characterization nor a buffer distance changed that (runs/cts-3). ``flow/post_cts.tcl`` therefore takes every clock net with more than 45 ps at a load on the placement's estimate, cuts its loads into groups of 40 um or less (half the net's span where that is smaller), and puts a BUFx12 at each group's centre, with a repeater every 30 um on the way from the driver. A slow net driven by a clock gate first gets a BUFx12 beside the gate, since the gate is a small cell: a repeater at the loads left one gate 22 um of wire at 82 ps of slew, however often it was repeated. Three rounds run before the groups are balanced and two after. The margin to 60 ps allows for the routed wires, and the groups' registers get a stage or more of delay, which the balancing partly takes up.
+
+The tree builder balances each clock to the clock pins of its gates rather than to the registers below them. This left the registers under the four pixel clock gates 30 to 45 ps before the free registers, and the groups under the sixteen fabric gates spread over 90 ps. After the ports are buffered, ``flow/post_cts.tcl`` therefore measures the mean arrival of each group of a clock (its free registers, the registers under each gate, and each SRAM) and delays every group more than 15 ps ahead of the latest one with BUFx12 in front of its gate's clock pin or at the head of the SRAM's chain. A late SRAM gets a new chain from higher up the tree instead. Three passes of measurement and insertion leave the group means of each clock within 16 ps of each other.
+
+Balancing delays early groups only, and sign-off holds the registers on port paths within 5% of the period of their clock's mean arrival. The pixel clock's output registers stand at the foot of an SRAM channel, 165 um below the tree, and the repeaters to them clocked them 67 ps after the mean at the slow corner (runs/signoff-3). After balancing, each leaf of free registers that has a register on a port path and is more than 15 ps late therefore loses the repeaters above its leaf buffer, and the leaf buffer gets a chain of its own, as an SRAM does, from the tree buffer that clocks it nearest the mean. Buffers at the head of the new chain then take up what the chain leaves early.
 
 The scan chains, stitched by place before the tree, are then ordered by clock leaf (``flow/post_cts.tcl``). Each chain keeps its flops, its ends and its last flop, and visits its leaves grouped by parent net, each leaf's flops in their old order, so that a shift path rarely joins two branches of the tree. That brought the leaf changes along the chains from 8,282 to 1,322 and the hold buffers at scan inputs from 4,784 to 493 (runs/cts-3). The chain list is written again in the same form.
 
@@ -279,7 +289,7 @@ Signals route on M2 to M7 with the platform's layer adjustment of 0.25. Global r
 
 The flow's own repair at global routing is switched off (``SKIP_INCREMENTAL_REPAIR``), and ``flow/global_route.tcl`` repairs slew, capacitance and fanout, and then setup with a 20 ps margin, on the global routes. It leaves hold alone. The flow's hold repair at this stage inserted a buffer in every round for over 400 rounds on one fabric scan input that the buffers did not move, and a hold round on the global routes took minutes. Hold is repaired after the clock tree with a 15 ps margin.
 
-Detailed routing, antenna repair and filler cells are the flow's own. The routed layout is then repaired by ``make eco`` as a stage of its own. It has the sign-off command extract the routed database (``signoff run --only parasitics -D stage=5_route``), and ``flow/eco.tcl`` reads those SPEF files for the slow and fast corners. On them it repairs slew and capacitance with 5% margins, splits the wires that read over 300 ps of slew on the SPEF (``repair_design`` judges wires by its own estimate once SPEF is read, and missed most of them), and repairs setup with no margin and hold with 5 ps, each in at most 500 rounds. The reset ports are left out of that repair, since the tree step's constraint on them would keep hold repair on one endpoint (runs/cts-3). The new cells are legalized, and every net whose pins changed or moved is routed again, together with the nets of every cell within 2 um of a new, moved or resized cell in its row: on the first layout the router otherwise stopped with DRT-1231, a pin without an access point on an untouched net beside new cells. Should that still happen, the router is run again, at most twice, with that pin's neighbourhood routed anew. The stage fills the rows again and writes ``6_1_fill.odb``, from which ``make finish`` writes the final database (``ECO=0`` takes the final stage from the routed database instead).
+Detailed routing, antenna repair and filler cells are the flow's own. The routed layout is then repaired by ``make eco`` as a stage of its own. It has the sign-off command extract the routed database (``signoff run --only parasitics -D stage=5_route``), and ``flow/eco.tcl`` reads those SPEF files for the slow and fast corners. On them it repairs slew and capacitance with 5% margins, splits the wires that read over 250 ps of slew on the SPEF (``repair_design`` judges wires by its own estimate once SPEF is read, and missed most of them; a net at 299 ps there read 327 ps at the fast corner in sign-off), and repairs setup with no margin and hold with 5 ps, each in at most 500 rounds. Hold repair can stop with an endpoint left (RSZ-0064), as on a fabric clock gate's enable in runs/route-3, so each endpoint still short of hold that has setup slack to spare gets a string of BUFx2 in front of it, one for every 8 ps of the miss. The reset ports are left out of that repair, since the tree step's constraint on them would keep hold repair on one endpoint (runs/cts-3). The new cells are legalized, and every net whose pins changed or moved is routed again, together with the nets of every cell within 2 um of a new, moved or resized cell in its row: on the first layout the router otherwise stopped with DRT-1231, a pin without an access point on an untouched net beside new cells. Should that still happen, the router is run again, at most twice, with that pin's neighbourhood routed anew. The stage fills the rows again and writes ``6_1_fill.odb``, from which ``make finish`` writes the final database (``ECO=0`` takes the final stage from the routed database instead).
 
 Sign-off's parasitics are used because the flow's own extraction disagreed with them on the first routed layout: hold read 33 ps worse and setup 115 ps better, and hold repair on it inserted no buffer. On sign-off's parasitics the same repair took hold from -37 to +4 ps. The incremental global route may end congested in a few tiles, where the routed wires of the other nets fill them, and is allowed to. The detailed router resolves those tiles or leaves violations, which sign-off counts.
 

@@ -64,9 +64,10 @@ repair_design -slew_margin 5 -cap_margin 5 -verbose
 # Split the wires that are slow on sign-off's parasitics
 # repair_design judges wires by its own estimate once parasitics come from SPEF (EST-0027), and
 # on the routed layout of runs/route-3 it saw 2 of the two dozen pins over the 320 ps limit, up
-# to 386 ps in the smoother. Each net with a load over 300 ps gets a buffer half way from its
-# driver to those loads, which then drives them.
-set_max_transition 300 [current_design]
+# to 386 ps in the smoother. Each net with a load over 250 ps gets a buffer half way from its
+# driver to those loads, which then drives them. At 300 ps a net read 299 ps here and 327 ps at
+# the fast corner in sign-off (runs/signoff-3), hence the margin.
+set_max_transition 250 [current_design]
 tee -variable slew_report -quiet {report_check_types -max_slew -violators}
 set slow_loads [dict create]
 foreach line [split $slew_report "\n"] {
@@ -112,6 +113,32 @@ dict for {name iterms} $slow_loads {
 puts "ECO: $split_nets slow nets split half way"
 repair_timing -setup -setup_margin 0 -max_iterations $rounds -verbose
 repair_timing -hold -hold_margin 5 -max_iterations $rounds -verbose
+
+# Delay the hold endpoints that repair left
+# repair_timing -hold can stop with an endpoint left in every round (RSZ-0064), as it did on a
+# clock gate's enable in runs/route-3. Each endpoint still short of hold, with setup slack to
+# spare, gets a string of BUFx2 in front of it, one for every 8 ps of the miss.
+set hold_strings 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set miss [expr {-[get_property $path slack]}]
+  set spare [get_property $pin slack_max]
+  if {[get_property $pin is_port] || $spare < 4 * $miss + 20} {
+    puts [format "ECO: hold endpoint %s short by %.1f ps left alone, setup slack %.1f ps" [get_full_name $pin] $miss $spare]
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] ok x y
+  set count [expr {min(6, int(ceil($miss / 8.0)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name eco_hold_$hold_strings -net_name eco_hold_net_$hold_strings
+    incr hold_strings
+  }
+  puts [format "ECO: hold endpoint %s short by %.1f ps, %d buffers" [get_full_name $pin] $miss $count]
+}
+puts "ECO: $hold_strings buffers on hold endpoints that repair left"
 detailed_placement
 check_placement -verbose
 puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"

@@ -78,11 +78,76 @@ proc clock_groups {net} {
 # buffers. Of the buffers from which the pin would be clocked no later than the goal, the one
 # is taken that needs the fewest buffers, counting those that would then delay the chain to the
 # goal at 20 ps each. Where none is early enough, the earliest is taken.
+# Outlines of the macros
+proc macro_boxes {} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend ::macro_boxes [$inst getBBox]
+      }
+    }
+  }
+  return $::macro_boxes
+}
+
+# The chain's path from a buffer to an SRAM clock pin
+# The pins lie on the macros' sides at the foot of the channels, so the path runs along the
+# channel beside the pin, 3 um off the macro, and reaches it across the block at the height of
+# the buffer, or just above or below the macros that it would otherwise cross. A straight line
+# put chain buffers on macros, and their legalization left one stage of about 80 um with 84 ps of
+# slew (runs/signoff-3).
+proc chain_path {inst iterm} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {3 * $dbu}]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro [[$iterm getInst] getBBox]
+  set channel_x $pin_x
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set channel_x [expr {$pin_x - [$macro xMin] < [$macro xMax] - $pin_x ? [$macro xMin] - $margin : [$macro xMax] + $margin}]
+  }
+  lassign [$inst getLocation] x y
+  set low [expr {min($x, $channel_x)}]
+  set high [expr {max($x, $channel_x)}]
+  set above -1
+  set below -1
+  foreach obox [macro_boxes] {
+    if {$y > [$obox yMin] - $margin && $y < [$obox yMax] + $margin && $high > [$obox xMin] && $low < [$obox xMax]} {
+      set above [expr {max($above, [$obox yMax] + $margin)}]
+      set below [expr {$below < 0 ? [$obox yMin] - $margin : min($below, [$obox yMin] - $margin)}]
+    }
+  }
+  set leg_y $y
+  if {$above >= 0} {
+    set leg_y [expr {$below > [[$block getCoreArea] yMin] && $y - $below < $above - $y ? $below : $above}]
+  }
+  return [list $x $y $x $leg_y $channel_x $leg_y $channel_x $pin_y $pin_x $pin_y]
+}
+proc path_length {points} {
+  set length 0
+  for {set i 2} {$i < [llength $points]} {incr i 2} {
+    set length [expr {$length + abs([lindex $points $i] - [lindex $points $i-2]) + abs([lindex $points $i+1] - [lindex $points $i-1])}]
+  }
+  return $length
+}
+proc path_point {points distance} {
+  for {set i 2} {$i < [llength $points]} {incr i 2} {
+    lassign [lrange $points $i-2 $i+1] x0 y0 x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $step || $i + 2 >= [llength $points]} {
+      set f [expr {$step > 0 ? min(1.0, $distance / double($step)) : 0.0}]
+      return [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lrange $points end-1 end]
+}
 proc chain_buffers {inst iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [$iterm getBBox]
-  lassign [$inst getLocation] x y
-  set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+  set distance [path_length [chain_path $inst $iterm]]
   return [expr {max(1, int(ceil($distance / (30.0 * $dbu)))) + 1}]
 }
 proc sram_tap {iterm goal stage} {
@@ -114,21 +179,19 @@ proc sram_tap {iterm goal stage} {
 proc build_sram_chain {iterm tap} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set name [[$iterm getInst] getName]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lassign [$tap getLocation] x y
+  set points [chain_path $tap $iterm]
+  set length [path_length $points]
   set buffers [chain_buffers $tap $iterm]
   set segments [expr {$buffers - 1}]
   for {set index 0} {$index < $buffers} {incr index} {
     if {$index < $segments} {
-      set fraction [expr {$index / double($segments)}]
+      set distance [expr {$length * $index / double($segments)}]
     } else {
-      set fraction [expr {1.0 - 3.0 * $dbu / max(abs($pin_x - $x) + abs($pin_y - $y), 3.0 * $dbu)}]
+      set distance [expr {max(0.0, $length - 3.0 * $dbu)}]
     }
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] \
-      -location [list [expr {($x + $fraction * ($pin_x - $x)) / double($dbu)}] \
-        [expr {($y + $fraction * ($pin_y - $y)) / double($dbu)}]] \
+    lassign [path_point $points $distance] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/[[$iterm getMTerm] getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name ${name}_clock_$index -net_name ${name}_clock_$index
   }
   return $buffers
@@ -184,6 +247,168 @@ estimate_parasitics -placement
 foreach {iterm tap} $sram_taps {
   build_sram_chain $iterm $tap
 }
+
+# Build the fabric clock's top by hand
+# The fabric clock's port is on the west edge, and its registers sit in the two feedthrough
+# columns at the west and east edges, with the clock gates of the columns in the SRAM channels
+# beside them. The tree builder put the root at the centre of all of them, so the west column was
+# clocked through a trunk to the middle of the block and back, and with the slew repair and the
+# balancing the registers were clocked about 950 ps after the port at the slow corner. Under the
+# 5% derates that took about 100 ps of setup from the ports into the columns and as much of hold
+# (runs/signoff-3). The tree builder's buffers above the gates and registers are therefore
+# replaced: a buffer beside the port drives a trunk east with a repeater in each SRAM channel,
+# which ends in a hub in the channel beside the east column, and a string of as many buffers in
+# the channel beside the west column drives the west hub, so that both sides see the same number
+# of stages. Sinks between the thirds of the block hang on the nearest trunk repeater. The
+# balancing below then evens out what remains.
+proc fab_top_walk {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]] || [$master isSequential]} {
+      lappend ::fab_sinks $iterm
+    } elseif {[string match BUF* [$master getName]]} {
+      lappend ::fab_buffers $inst
+      fab_top_walk [[$inst findITerm Y] getNet]
+    } else {
+      error "post_cts.tcl: clk_fab reaches [$inst getName] ([$master getName]) above its gates"
+    }
+  }
+}
+# The nearest place, at the same height, that no macro covers with a margin of 3 um
+proc free_x_towards {x y step} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr {3 * $dbu}]
+  foreach box [macro_boxes] {
+    if {$y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin
+        && $x > [$box xMin] - $margin && $x < [$box xMax] + $margin} {
+      set edge [expr {$step < 0 ? [$box xMin] - $margin - 1 : [$box xMax] + $margin + 1}]
+      return [free_x_towards $edge $y $step]
+    }
+  }
+  return $x
+}
+proc free_x {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set west [free_x_towards $x $y -1]
+  set east [free_x_towards $x $y 1]
+  if {$west < [$core xMin]} {
+    return $east
+  }
+  if {$east > [$core xMax]} {
+    return $west
+  }
+  return [expr {$x - $west <= $east - $x ? $west : $east}]
+}
+proc fab_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+proc fab_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  [$inst findITerm A] connect $input
+  set output [fab_net ${name}_y]
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+set ::fab_sinks {}
+set ::fab_buffers {}
+set fab_port [[$block findBTerm clk_fab] getNet]
+fab_top_walk $fab_port
+foreach iterm $::fab_sinks {
+  $iterm disconnect
+}
+foreach inst $::fab_buffers {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set core [$block getCoreArea]
+set box [[$block findBTerm clk_fab] getBBox]
+set port_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu)}]
+set port_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
+set third [expr {([$core xMax] - [$core xMin]) / 3}]
+set west {}
+set east {}
+set middle {}
+foreach iterm $::fab_sinks {
+  lassign [$iterm getAvgXY] ok x y
+  if {$x < [$core xMin] + $third} {
+    lappend west $iterm
+  } elseif {$x > [$core xMax] - $third} {
+    lappend east $iterm
+  } else {
+    lappend middle $iterm
+  }
+}
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok px py
+    incr x $px
+    incr y $py
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+if {![llength $west] || ![llength $east]} {
+  error "post_cts.tcl: clk_fab has [llength $west] west and [llength $east] east sinks"
+}
+lassign [centre $east] east_x east_y
+set east_x [free_x $east_x $east_y]
+lassign [centre $west] west_x west_y
+set west_x [free_x $west_x $west_y]
+set root [fab_buffer clk_fab_port_buffer $port_x $port_y $fab_port]
+
+# Trunk east: a repeater at most 65 um apart, each moved to the nearest place free of macros
+set distance [expr {abs($east_x - $port_x) + abs($east_y - $port_y)}]
+set stages [expr {max(1, int(ceil($distance / (65.0 * $dbu))))}]
+set net $root
+set trunk {}
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set x [expr {$port_x + ($east_x - $port_x) * $stage / double($stages)}]
+  set y [expr {$stage < $stages ? $port_y : $east_y}]
+  set x [free_x $x $y]
+  set net [fab_buffer clkbuf_fab_trunk_$stage $x $y $net]
+  lappend trunk $net $x $y
+}
+foreach iterm $east {
+  $iterm connect $net
+}
+
+# West string: as many buffers, beside the west hub
+set net $root
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set net [fab_buffer clkbuf_fab_west_$stage $west_x $west_y $net]
+}
+foreach iterm $west {
+  $iterm connect $net
+}
+
+# Sinks in the middle third on the nearest trunk repeater
+foreach iterm $middle {
+  lassign [$iterm getAvgXY] ok px py
+  set best ""
+  set best_distance 1e12
+  foreach {net x y} $trunk {
+    set d [expr {abs($px - $x) + abs($py - $y)}]
+    if {$d < $best_distance} {
+      set best $net
+      set best_distance $d
+    }
+  }
+  $iterm connect $best
+}
+puts [format "CTS: clk_fab top rebuilt, %d tree buffers removed, %d stages to the east hub at %.1f %.1f, west hub at %.1f %.1f, %d west, %d east and %d middle sinks" \
+  [llength $::fab_buffers] $stages [expr {$east_x / double($dbu)}] [expr {$east_y / double($dbu)}] \
+  [expr {$west_x / double($dbu)}] [expr {$west_y / double($dbu)}] [llength $west] [llength $east] [llength $middle]]
 
 # Repair slow clock nets
 # The tree builder's nets above the leaves span up to 185 um, and some leaves 165 um, with up to
@@ -255,7 +480,25 @@ proc repair_clock_slew {limit rounds} {
       break
     }
     foreach {net loads} $slow {
-      lassign [[clock_net_driver $net] getAvgXY] ok driver_x driver_y
+      set driver [clock_net_driver $net]
+      lassign [$driver getAvgXY] ok driver_x driver_y
+
+      # Buffer a weak driver beside it first
+      # A clock gate drives its net with a small cell, and a repeater at the loads left it 22 um
+      # of wire at 82 ps of slew, however often it was repeated.
+      if {![string match BUFx12* [[[$driver getInst] getMaster] getName]]} {
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] \
+          -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+          -buffer_name clkbuf_slew_$::slew_buffers -net_name clknet_slew_$::slew_buffers
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] eq "INPUT"} {
+            [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+          }
+        }
+        incr ::slew_buffers
+        incr buffers
+        continue
+      }
       lassign [sink_span $loads] width height
       foreach group [split_sinks $loads [expr {min(40 * $dbu, ($width + $height) / 2)}]] {
         set x 0
@@ -287,6 +530,7 @@ set ::slew_buffers 0
 repair_clock_slew 45.0 3
 
 # Buffer each clock port, with repeaters to its root
+# (the fabric clock's port buffer is part of its top, above)
 # A port's net runs from the pin to root buffers deep in the core, so with the driver that the
 # SDC assumes its slew reads about 120 ps, twice the clock slew limit. A buffer beside the pin
 # takes the whole net. On the routed layout the pixel clock's port buffer still drove 133 um of
@@ -295,7 +539,7 @@ repair_clock_slew 45.0 3
 # has several loads, the last repeater stands at their median and drives them all.
 estimate_parasitics -placement
 set core [$block getCoreArea]
-foreach clock {clk_pix clk_fab clk_ring} {
+foreach clock {clk_pix clk_ring} {
   set box [[$block findBTerm $clock] getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 2 * $dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 2 * $dbu)}]
@@ -510,14 +754,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
 }
 
-# Repair the clock nets that the balancing buffers left slow
-repair_clock_slew 45.0 2
-
-# Order each scan chain by clock leaf
-# The chains were stitched by location before the tree, so neighbours in a chain often hang on
-# different branches, and each such shift path needed hold buffers for the skew and the derate
-# of the branches (runs/cts-2). Each chain keeps its flops, its ends and its last flop, and
-# visits its leaves grouped by parent net, each leaf's flops in their old order.
+# Loads of a clock net through its buffers, and removal of buffers left without loads
 proc buffer_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -546,6 +783,101 @@ proc remove_idle_buffers {net} {
     set net $input
   }
 }
+# Clock late port register leaves from higher up
+# Sign-off holds the registers on port paths within 5% of the period of their clock's mean
+# arrival. The pixel clock's output registers stand at the foot of an SRAM channel, 165 um below
+# the tree, and the repeaters to them clocked them 67 ps after the mean at the slow corner
+# (runs/signoff-3), while balancing only delays early groups. Each leaf of free registers with a
+# register on a port path that is clocked more than the tolerance after the clock's mean loses
+# the repeaters above its leaf buffer, and the leaf buffer gets a chain of its own, as an SRAM
+# does, from the tree buffer that clocks the leaf at the mean.
+proc port_registers {ports} {
+  set registers {}
+  foreach path [find_timing_paths -from [get_ports $ports] -group_path_count 10000 -endpoint_path_count 1] {
+    dict set registers [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to [get_ports $ports] -group_path_count 10000 -endpoint_path_count 1] {
+    dict set registers [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  return $registers
+}
+set leaf_chains 0
+foreach {clock ports} {clk_pix pix_* clk_fab fab_* clk_ring ring_*} {
+  estimate_parasitics -placement
+  set registers [port_registers $ports]
+  clock_groups [[$block findBTerm $clock] getNet]
+  set mean [mean_arrival [concat {*}[dict values $::clock_free] {*}[dict values $::clock_gated]]]
+  set late_leaves {}
+  dict for {net iterms} $::clock_free {
+    set ported 0
+    foreach iterm $iterms {
+      if {[dict exists $registers [$iterm getInst]]} {
+        incr ported
+      }
+    }
+    set late [expr {[mean_arrival $iterms] - $mean}]
+    set leaf [net_driver [$block findNet $net]]
+    if {!$ported || $late <= $tolerance || $leaf eq "" || [$leaf findITerm A] eq "NULL"} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    lappend late_leaves $input [expr {[pin_arrival $input] - $late}] $late $ported
+  }
+  foreach {input goal late ported} $late_leaves {
+    set net [$input getNet]
+    $input disconnect
+    remove_idle_buffers $net
+    clock_groups [[$block findBTerm $clock] getNet]
+    estimate_parasitics -placement
+    set tap [sram_tap $input $goal 35.0]
+    $input connect [[$tap findITerm A] getNet]
+    estimate_parasitics -placement
+    set buffers [build_sram_chain $input $tap]
+    incr leaf_chains
+
+    # Delay the new chain at its head to the mean
+    # The tap is picked at 35 ps a chain buffer, above what a buffer takes, and with the fewest
+    # buffers, so the leaf can come out up to 90 ps early.
+    set leaf [$input getInst]
+    set head [net_driver [$input getNet]]
+    while 1 {
+      set up [net_driver [[$head findITerm A] getNet]]
+      if {$up eq "" || [string first "[$leaf getName]_clock_" [$up getName]] != 0} {
+        break
+      }
+      set head $up
+    }
+    set registers_of_leaf {}
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend registers_of_leaf $iterm
+      }
+    }
+    set delays 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+      estimate_parasitics -placement
+      set early [expr {$mean - [mean_arrival $registers_of_leaf]}]
+      set count [expr {int(round($early / 23.0))}]
+      if {$pass == 3 || $early <= $tolerance / 2 || $count < 1} {
+        break
+      }
+      insert_delay [list [$head findITerm A]] $count $head [$leaf getName]_clock_delay
+      incr delays $count
+    }
+    puts [format "CTS: %s leaf %s with %d port registers %.1f ps late, now %d buffers from the input of %s and %d delay buffers, %.1f ps from the mean" \
+      $clock [$leaf getName] $ported $late $buffers [$tap getName] $delays [expr {[mean_arrival $registers_of_leaf] - $mean}]]
+  }
+}
+puts "CTS: $leaf_chains late port register leaves clocked from higher up"
+
+# Repair the clock nets that the balancing buffers left slow
+repair_clock_slew 45.0 2
+
+# Order each scan chain by clock leaf
+# The chains were stitched by location before the tree, so neighbours in a chain often hang on
+# different branches, and each such shift path needed hold buffers for the skew and the derate
+# of the branches (runs/cts-2). Each chain keeps its flops, its ends and its last flop, and
+# visits its leaves grouped by parent net, each leaf's flops in their old order.
 set chain_file [open $::env(REPORTS_DIR)/scan_chains.txt]
 set chain_lines [split [read $chain_file] "\n"]
 close $chain_file
