@@ -16,3 +16,46 @@ read_sdc $::env(VIEWS_SDC)
 # write_timing_model sets aside the port delays, loads and derates, and keeps the data ports' driving cell.
 write_timing_model -library_name $::env(VIEWS_LIBRARY) $::env(VIEWS_OUT)
 puts "Views: wrote $::env(VIEWS_OUT)"
+
+# Measure the block's clock-to-output at the loads of the output tables
+# write_timing_model derives these tables from the output driver's own table with a lumped load.
+# They miss how the wire to the port and the driver's shielding respond to the load outside, so
+# scripts/views_model.py replaces them with these figures. The loads are added to the pin's
+# capacitance, which the model keeps as the load inside the block.
+set loads {0 1.44 2.88 5.76 11.52 23.04 46.08}
+set outputs [get_ports -filter "direction == output"]
+unset_timing_derate
+set file [open $::env(VIEWS_TABLES) w]
+foreach load $loads {
+  set start [clock seconds]
+  set_load -pin_load $load $outputs
+
+  # Read the output nets' parasitics again after each change of load
+  # Once delays exist, OpenSTA times a port's net whose load changed from stale or missing
+  # parasitics (at ring_out_data[11] the 3.5 ps wire delay to the port dropped to 0). Reading
+  # the nets again restores them, and scripts/views_model.py cuts them out of the SPEF, since
+  # reading the whole file takes 30 s.
+  read_spef $::env(VIEWS_OUTPUT_SPEF)
+
+  set count 0
+  foreach port $outputs {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      set ends [find_timing_paths -rise_from [all_clocks] -${rf}_to $port -path_delay max \
+        -group_path_count 100 -endpoint_path_count 1]
+      foreach end $ends {
+        set startpoint [get_property $end startpoint]
+        if { [$startpoint is_top_level_port] } {
+          error "Views: path from input [get_full_name $startpoint] to $name; the model has no such arc"
+        }
+        set clock [get_full_name [lindex [get_property [get_property $end startpoint_clock] sources] 0]]
+        set arrival [expr { [$end data_arrival_time] * 1e12 }]
+        set slew [get_property $port slew_max_$rf]
+        puts $file [join [list $name $clock $rf $load [format %.5f $arrival] [format %.5f $slew]] \t]
+        incr count
+      }
+    }
+  }
+  puts "Views: $count clock-to-output figures at $load fF outside in [expr { [clock seconds] - $start }] s"
+}
+close $file

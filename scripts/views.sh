@@ -89,14 +89,21 @@ cp flow/constraints/cac_{func,shift,scan,tree}.sdc "$out/sdc/"
 
 # Write the timing model of each corner, each in a session of its own
 # With several corners loaded, a model takes the slow corner's clock-to-output.
+# Its clock-to-output tables are then replaced by the block's own figures at the same loads.
 for corner in $corners; do
   step "writing the func timing model at $corner"
+  model=$out/lib/cac_top_func_${corner,,}.lib
+  $python scripts/views_model.py spef "$spef/$corner.spef" "$work/outputs_$corner.spef" ||
+    fail "output nets at $corner"
   VIEWS_LIBS="$(corner_libs $corner)" VIEWS_NETLIST=$results/6_final.v VIEWS_SPEF_FILE=$spef/$corner.spef \
-    VIEWS_SDC=$work/model_func.sdc VIEWS_LIBRARY=cac_top_func_${corner,,} \
-    VIEWS_OUT=$out/lib/cac_top_func_${corner,,}.lib \
+    VIEWS_OUTPUT_SPEF=$work/outputs_$corner.spef VIEWS_SDC=$work/model_func.sdc \
+    VIEWS_LIBRARY=cac_top_func_${corner,,} VIEWS_OUT=$model VIEWS_TABLES=$work/outputs_$corner.tsv \
     sta -no_splash -threads 3 -exit flow/views_model.tcl > "$logs/model_$corner.log" 2>&1 ||
     fail "model at $corner, see $logs/model_$corner.log"
-  [ -s "$out/lib/cac_top_func_${corner,,}.lib" ] || fail "no model at $corner"
+  grep "^Views: " "$logs/model_$corner.log"
+  [ -s "$model" ] || fail "no model at $corner"
+  $python scripts/views_model.py tables "$model" "$work/outputs_$corner.tsv" ||
+    fail "output tables at $corner"
 done
 
 # Compare each model with the block's own port timing
@@ -130,7 +137,7 @@ Built by \`\`make views\`\` at commit $commit from $(realpath "$results")/6_fina
   every cell and the supply connections.
 - lef/cac_top.lef: the abstract, with VDD, VSS and VDD_TS on M9 and M1 to M7 obstructed.
 - lib/cac_top_func_{ss,tt,ff}.lib: timing models of mode func, with the latest clock-to-output
-  only. There is no model of mode shift.
+  only, measured on the block from 0 to 46 fF outside each output. There is no model of mode shift.
 - sdc/cac_top_{func,shift}.sdc: each mode's constraints as read on this layout; the other SDC
   files are their sources.
 - spef/cac_top_{SS,TT,FF}.spef: sign-off's extraction.
