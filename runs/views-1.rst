@@ -109,3 +109,78 @@ What was not checked
 - The delay of the SDC's BUFx4 driver at each data port is inside that port's setup and hold arcs, and a top adds its own driver's delay to it. Its size was not measured.
 - ``make signoff`` builds the views after the final stage, but no whole ``make signoff`` has run with that step.
 - The models carry no power.
+
+Rerun on the route 3 layout
+---------------------------
+
+This section was added after the record above. It rebuilds the views from the layout of :doc:`route-3`, which :doc:`signoff-3` judged, to find and fix that sign-off's one views miss. The final database (sha256 325ef02acbc60806...), netlist, GDS and sign-off's SS, TT and FF parasitics of that layout are kept in ``/var/cache/mainmast-cac/route3-final``:
+
+.. code-block:: sh
+
+   VIEWS_RESULTS=/var/cache/mainmast-cac/route3-final \
+   VIEWS_SPEF=/var/cache/mainmast-cac/route3-final/parasitics \
+   VIEWS_DIR=/var/cache/mainmast-cac/wt-views-out scripts/views.sh
+
+At commit f76a525 the run reproduced the miss that :doc:`signoff-3` reported: the SS model's latest clock-to-output at ``ring_out_data[11]`` rise read 386.63 ps against the block's 387.70 ps. The model was early at every one of the 1,284 output arcs, by 0.19 to 1.07 ps, and by almost the same amount at each corner, because the three SPEF files carry the same values.
+
+Cause
+~~~~~
+
+The table index was not the cause. The model gives the output pin the load inside the block as its capacitance (2.67 fF at ``ring_out_data[11]``), so with the SDC's 5 fF the top looks the table up at 7.67 fF, which is the block's own total load on that net. The cause is in how ``write_timing_model`` fills the table. It takes the port's arrival with nothing outside and adds the output driver's own Liberty delay at each load, less its delay at the load inside, with the load lumped. The wire between the driver and the port is left out. At ``ring_out_data[11]`` a BUFx2 drives 2.67 fF of wire with a 356 ohm segment in it. When the 5 fF is hung on the port, the block's arrival grows by 14.23 ps (the driver by 11.73 ps, the wire to the port from 0.98 to 3.48 ps), and the table adds 13.16 ps.
+
+Fix
+~~~
+
+After writing the model, ``flow/views_model.tcl`` times the block at seven loads outside every output (0, 1.44, 2.88, 5.76, 11.52, 23.04 and 46.08 fF), without derates as the model is written. ``scripts/views_model.py`` then puts the port's latest arrival and slew into the four tables of each of the 642 clock-to-output arcs, indexed by the pin's capacitance plus the load outside. A model can thus be looked up at any load. Above 46.08 fF it is extrapolated.
+
+Note that OpenSTA mistimes a port's net whose load is changed after a timing update. It keeps the old delays or drops the net's parasitics (at ``ring_out_data[11]`` the wire delay to the port fell to 0 at 8 fF). The script therefore reads the parasitics of the 658 output nets again after each change of load, from a SPEF that ``scripts/views_model.py`` cuts out of the corner's file. At SS this gave the same figures as reading the whole file again (compared with ``cmp``), in 11 s for each load instead of about 50 s.
+
+Results
+~~~~~~~
+
+.. list-table:: Latest clock-to-output, largest difference, model less block, in ps (1,284 arcs)
+   :header-rows: 1
+
+   * - Corner
+     - f76a525 (before)
+     - 2989b6f (after)
+     - ``ring_out_data[11]`` rise, after
+   * - SS
+     - -1.07 (``ring_out_data[11]`` rise, 386.63 against 387.70)
+     - +0.12 (``fab_out_data[348]`` fall, 1024.72 against 1024.60)
+     - -0.01 (387.69 against 387.70)
+   * - TT
+     - -0.98 (``ring_out_data[11]`` rise)
+     - +0.15 (``fab_out_data[152]`` fall)
+     - -0.01
+   * - FF
+     - -0.99 (``ring_out_data[11]`` rise)
+     - +0.15 (``fab_out_data[214]`` fall)
+     - -0.05
+
+Setup (1,330 arcs) and hold (1,324 arcs) agree to 0.0 ps before and after. What is left of the difference comes from the table's linear interpolation between 2.88 and 5.76 fF outside, where the SDC's 5 fF lies.
+
+.. code-block:: text
+
+   views_compare: SS: Clock to output, latest: 1284 arcs, largest difference +0.1 ps at fab_out_data[348] fall, 0 on one side only
+   views_compare: SS: Clock to output, earliest: 1284 arcs, largest difference +26.8 ps at fab_out_data[561] rise, 0 on one side only
+   views_compare: SS: passed (tolerance 1.0 ps on setup, hold and latest clock to output)
+
+The run at commit 2989b6f took 1,471 s and at most 2.2 GB, against 1,241 s at f76a525, since each corner's model session grew by about 80 s. An earlier run of the same scripts wrote the same three models byte for byte.
+
+Earliest clock-to-output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models still carry the latest clock-to-output alone. ``write_timing_model`` writes its clock-to-output and input-to-output arcs from the latest arrival only, and a Liberty cell as OpenSTA reads it has one delay table for each arc and edge, with no earliest one beside it. A hold model would be a second library of the block, which a top reads with ``read_liberty -min``. None is written, so the comparison still shows the earliest clock-to-output without holding it to the tolerance. The models read it up to 26.8 ps late at SS (``fab_out_data[561]`` rise), 19.5 ps at TT and 14.9 ps at FF, 0.3 ps more than before because the latest figures grew.
+
+Bad inputs
+~~~~~~~~~~
+
+- The SS model with the ``cell_rise`` values of ``ring_out_data[11]`` raised by 1.5 ps, timed with ``flow/views_ports.tcl`` and compared with the block's figures of this run, fails: ``views_compare: SS: FAILED: output_max: ring_out_data[11] rise differs by +1.5 ps``.
+- ``scripts/views_model.py tables`` stops on figures without ``ring_out_data[11]`` (``no figures from the block``) and on figures that lack its rise at 5.76 fF, and leaves the model as it was.
+
+Not checked
+~~~~~~~~~~~
+
+- The comparison holds the delays and not the slews. The output slew tables now hold the port's slew instead of the driver's, and only one port was read by hand: at ``ring_out_data[11]`` rise with 5 fF the new SS table gives 53.1 ps, the block 53.08 ps and the old table 48.7 ps.
+- The comparison loads every output with the SDC's 5 fF alone, so the other table points are not compared.
