@@ -166,7 +166,7 @@ Setup (1,330 arcs) and hold (1,324 arcs) agree to 0.0 ps before and after. What 
    views_compare: SS: Clock to output, earliest: 1284 arcs, largest difference +26.8 ps at fab_out_data[561] rise, 0 on one side only
    views_compare: SS: passed (tolerance 1.0 ps on setup, hold and latest clock to output)
 
-The run at commit 2989b6f took 1,471 s and at most 2.2 GB, against 1,241 s at f76a525, since each corner's model session grew by about 80 s. An earlier run of the same scripts wrote the same three models byte for byte.
+The run at commit 2989b6f took 1,471 s and at most 2.2 GB, against 1,241 s at f76a525, since each corner's model session grew by about 80 s. A run just before, whose scripts differed only in how scripts/views_model.py finds the pins, wrote the same three models byte for byte.
 
 Earliest clock-to-output
 ~~~~~~~~~~~~~~~~~~~~~~~~
