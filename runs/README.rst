@@ -159,3 +159,12 @@ Each row is one run of the flow that decided something. Figures are from the run
      - 0
      - 0
      - 17,017
+   * - :doc:`cts-4`
+     - 46259e2
+     - clock tree
+     - +16.6
+     - 0.00
+     - +9.3
+     -
+     -
+     -
