@@ -435,4 +435,4 @@ Hand-off views
 - SPEF for each corner and SDC for each mode,
 - the sensor's LEF, Liberty and simulation model.
 
-runs/views-1 records how they were built for the layout of runs/route-2 and how they compare with that layout.
+runs/views-1 records how they were built for the layout of runs/route-2 and how they compare with that layout. A top of two abutted instances has read the SS and FF models of runs/route-3 with ``clk_fab`` propagated to their clock pins (runs/views-1, Top-level reading of the route 3 views), and the fabric links met setup and hold with the east instance clocked from 137.3 ps early to 86.1 ps late at FF, the narrower corner, without derates. Propagate the clock to the models' pins, because with an ideal clock OpenSTA takes each model's clock tree off its arcs and reads these links 110 ps optimistic at SS.

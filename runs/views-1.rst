@@ -184,3 +184,101 @@ Not checked
 
 - The comparison holds the delays and not the slews. The output slew tables now hold the port's slew instead of the driver's, and only one port was read by hand: at ``ring_out_data[11]`` rise with 5 fF the new SS table gives 53.1 ps, the block 53.08 ps and the old table 48.7 ps.
 - The comparison loads every output with the SDC's 5 fF alone, so the other table points are not compared.
+
+Top-level reading of the route 3 views
+--------------------------------------
+
+This section was added after the rerun above. It reads the SS and FF models of that rerun (``/var/cache/mainmast-cac/wt-views-out``, built at commit 2989b6f) as a top would, to see whether the fabric links between two neighbours keep what :doc:`../doc/integration` promises. ``scripts/views_top.sh`` writes a top of two ``cac_top`` instances abutted west to east. The west block's ``fab_out_*`` and ``fab_crd_in`` are joined to the east block's ``fab_in_*`` and ``fab_crd_out``, the clocks and resets are shared, the pixel, ring and scan inputs are tied off and their outputs left open. ``flow/views_top.tcl`` reads the top in OpenSTA, one corner a session, with ``clk_fab`` at 1000 ps and 30 ps of setup and 8 ps of hold uncertainty. The pins abut, so the links have no wire. The run at commit 927a757 took 1.3 s and 49 MB for both corners:
+
+.. code-block:: sh
+
+   VIEWS_DIR=/var/cache/mainmast-cac/wt-views-out scripts/views_top.sh
+
+Clock
+~~~~~
+
+The integration notes count the port budgets from the mean clock arrival at the block's registers and ask you to treat the insertion delay as part of your own clock tree. The models already hold it, since their arcs count from the ``clk_fab`` pin. The top therefore propagates ``clk_fab`` from its port, which reaches both clock pins at 0 ps, and adds no latency of its own. An offset of the east block is a latency on the east block's clock pin. An ideal clock was tried and is not used. OpenSTA then takes each model's clock tree off its arcs (the macro clock tree delay), the longest of the model's ``max_clock_tree_path`` at one end of a link and the shortest of its ``min_clock_tree_path`` at the other (987.6 and 877.5 ps at SS). That reads every link 110.1 ps better at SS and 84.9 ps better at FF, on setup and hold alike (``VIEWS_TOP_CLOCK=ideal``: words setup 507.2 ps and hold 357.4 ps at SS against 397.1 and 247.3 ps).
+
+Hold
+~~~~
+
+Hold is judged with two corrections, because the models show more of it than the block has:
+
+- The models carry the latest clock-to-output alone. At each launching output the script takes off the model's clock-to-output less the block's earliest, both at 5 fF from the views' comparison tables (``work/model_*.tsv`` and ``work/block_*.tsv``): 18.5 to 26.8 ps at SS and 9.6 to 14.0 ps at FF.
+- Each input's setup and hold arcs hold the delay of the BUFx4 that drove the input when the model was written. The script measures that driver on the top's own fabric inputs, which drive the same model pins, and takes it off too: 1.5 to 28.3 ps at SS and 0.7 to 12.3 ps at FF. The largest is at ``fab_in_data[344]``, which carries 15.2 fF inside the block. In an OpenSTA session by hand on the block at SS (final netlist, SPEF and the comparison SDC) the driver's rising edge read 2.59, 4.59, 1.68, 1.47 and 1.22 ps at ``fab_in_valid``, ``fab_in_data[0]``, ``fab_in_data[513]``, ``fab_crd_in[0]`` and ``fab_crd_in[7]``, against 2.8, 4.7, 2.2, 1.7 and 1.5 ps from the script, which lumps the load and takes the later edge.
+
+Setup keeps the driver's delay, so it is pessimistic by the same amounts.
+
+Results
+~~~~~~~
+
+.. list-table:: Worst slack on the links in ps, words on 577 links eastbound and credits on 8 links westbound
+   :header-rows: 1
+
+   * - Corner
+     - East clock
+     - Words setup
+     - Words hold (corrected)
+     - Credits setup
+     - Credits hold (corrected)
+   * - SS
+     - 8 ps early
+     - 389.1
+     - 255.3 (234.1)
+     - 601.8
+     - 298.6 (277.4)
+   * - SS
+     - on time
+     - 397.1
+     - 247.3 (226.1)
+     - 593.8
+     - 306.6 (285.4)
+   * - SS
+     - 8 ps late
+     - 405.1
+     - 239.3 (218.1)
+     - 585.8
+     - 314.6 (293.4)
+   * - FF
+     - 8 ps early
+     - 662.9
+     - 105.0 (94.1)
+     - 791.1
+     - 140.7 (129.3)
+   * - FF
+     - on time
+     - 670.9
+     - 97.0 (86.1)
+     - 783.1
+     - 148.7 (137.3)
+   * - FF
+     - 8 ps late
+     - 678.9
+     - 89.0 (78.1)
+     - 775.1
+     - 156.7 (145.3)
+
+The worst words setup is at ``fab_in_data[513]`` (SS) and ``fab_in_data[103]`` (FF), the worst words hold at ``fab_in_valid`` at both corners. Every one of the 585 links was timed for setup and hold at each offset.
+
+.. code-block:: text
+
+   views_top: FF: east +8 ps: words setup 678.9 (east/fab_in_data[103]), hold 89.0, corrected 78.1 (east/fab_in_valid); credits setup 775.1 (west/fab_crd_in[0]), hold 156.7, corrected 145.3 (west/fab_crd_in[5])
+   views_top: FF: the links hold with the east block clocked from -137.3 to 86.1 ps against the west block
+   views_top: FF: passed
+
+The notes promise that the links meet setup and hold while neighbours' mean ``clk_fab`` arrivals are within 8 ps of each other, and the models meet it at both corners with a wide margin. The east block may be clocked from 285.4 ps early to 226.1 ps late at SS and from 137.3 ps early to 86.1 ps late at FF. The bound is the words' hold at FF, at ``fab_in_valid``. The 8 ps of the notes follow from the budgets of 500 ps each way, and the block's own fabric paths use far less of them.
+
+Bad inputs
+~~~~~~~~~~
+
+- The east block clocked 20 ps late is not a bad input for these models. It passes with the words' corrected hold at 206.1 ps (SS) and 66.1 ps (FF).
+- The east block clocked 100 ps late (``VIEWS_TOP_OFFSETS=100``) fails at FF and passes at SS: ``views_top: FF: FAILED: east +100 ps: words hold, corrected slack -13.9 ps at east/fab_in_valid``.
+- A copy of the written top with the east block's ``fab_crd_out[3]`` tied to 0 instead of ``link_credit[3]``, given as ``VIEWS_TOP_NETLIST``, stops before timing: ``views_top.tcl, 45 views_top: west/fab_crd_in[3] has 0 block outputs on its net``.
+
+Not checked
+~~~~~~~~~~~
+
+- No derates were applied, and the models carry none. With sign-off's 5% the block's earliest clock-to-output at the link outputs comes 49.5 to 51.6 ps earlier at SS and 29.7 to 31.2 ps at FF (the views' comparison tables). The capturing block's clock tree would be derated as well, which was not measured. Against the 86.1 ps of corrected hold at FF, this is the largest open question.
+- The earliest clock-to-output correction is taken at 5 fF, while the links load each output with 0.7 to 15.2 fF of the neighbour's pin.
+- TT was not read, nor the pixel and ring ports, nor ``shift``.
+- The models are of the route 3 layout. The clock tree of :doc:`cts-4` puts the fabric registers at 489.4 ps mean at SS on placement parasitics, against 975.4 to 986.0 ps in :doc:`cts-3`, so the margins above will change with the next layout.
