@@ -20,6 +20,18 @@ foreach {corner file} {slow SS.spef fast FF.spef} {
   }
   read_spef -corner $corner $spef/$file
 }
+
+# Read the constraints again on sign-off's parasitics
+# The written SDC keeps the reference pin that the tree step chose for the port budgets at the
+# slow corner. Read afresh, each corner takes the register at its own mean clock arrival, as
+# sign-off does. Scan enable stays free, as after the tree, so that the shift paths get hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(CAC_FUNC_SDC)
+read_sdc $::env(CAC_SCAN_SDC)
+read_sdc $::env(CAC_TREE_SDC)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
 # Leave the reset ports to sign-off
 # The tree step timed them for hold against the mean clock arrival, which also moved their
 # maximum input delay there (runs/cts-3), and hold repair spent its rounds on that endpoint.
