@@ -1,7 +1,7 @@
 Route 4: fabric clock top, lowest M8 strap, constraints read afresh in the routed repair
 =========================================================================================
 
-The frozen RTL (commit 8439118) was taken to GDS with the flow of commit f1d6e10 (``make place``, then ``make finish``, eight threads). Synthesis was not run again: its inputs are those of route 3 (:doc:`route-3`). Every later stage ran. The stages took 109 s (floorplan), 780 s (global placement), 194 s (detailed placement), 1,200 s (clock tree and repair, :doc:`cts-4`), 1,653 s (global routing and repair), 6,180 s (detailed routing and fill) and the routed repair as given below.
+The frozen RTL (commit 8439118) was taken to GDS with the flow of commit f1d6e10 (``make place``, then ``make finish``, eight threads). Synthesis was not run again: its inputs are those of route 3 (:doc:`route-3`). Every later stage ran. The stages took 109 s (floorplan), 780 s (global placement), 194 s (detailed placement), 1,200 s (clock tree and repair, :doc:`cts-4`), 1,653 s (global routing and repair), 6,180 s (detailed routing and fill); the routed repair ran for 128 minutes and was stopped (below).
 
 Changes since route 3
 ---------------------
@@ -44,9 +44,18 @@ Sign-off extracted the routed database in 573 s. On its parasitics at the slow a
 
 Setup repair resized three cells, and hold repair inserted 205 buffers and reached its margin everywhere, so no endpoint needed a string of its own. With the 324 new cells and the split nets, 771 cells were new, moved or resized, and 9,674 nets were routed again.
 
-Two weaknesses showed. The slow net split looks each pin of the slew report up by its name in the database, which fails for names with escaped brackets, so 40 pins between 250 and 320 ps, on registers of the smoother, the shifter and the window, were left alone. They are within the 320 ps limit. And the router stopped once with DRT-1231, a pin without an access point (``u_smooth/differences_2[237]$_DFF_P_/SE``) beside new cells. ``flow/eco.tcl`` routed that pin's neighbourhood again and ran the router a second time.
+Two weaknesses showed. The slow net split looks each pin of the slew report up by its name in the database, which fails for names with escaped brackets, so 40 pins between 250 and 320 ps, on registers of the smoother, the shifter and the window, were left alone. And the router stopped with DRT-1231, a pin without an access point, beside new cells:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_smooth/differences_2\[237\]$_DFF_P_/SE does not have access point
+   ECO: no access point on u_smooth/differences_2\[237\]$_DFF_P_/SE, its neighbourhood is routed again
+   [ERROR DRT-1231] Pin u_window.red_column\[3\]\[3\]$_DFF_P_/SE does not have access point
+   ECO: no access point on u_window.red_column\[3\]\[3\]$_DFF_P_/SE, its neighbourhood is routed again
+
+The first router run stopped after its pin access, 8 minutes in. The second routed for 100 minutes (19,641 markers after its first round, 2,269 after its second) and stopped in its third round on another scan enable pin. Both pins are the SE pins of untouched scan flops, on the scan enable nets, whose wires the stage leaves in place unless a neighbour changed. The third and last run would have ended about 80 minutes later, too late for a sign-off in the same session, so the stage was stopped, and the final stage was taken from the routed database instead (``make finish ECO=0``). The routed repair of this layout is therefore not in the judged layout, and the cause of DRT-1231 on the scan enable pins is open.
 
 Result
 ------
 
-The second router run, the final stage and the sign-off of this layout had not ended at this record's commit.
+The judged layout is route 4 without the routed repair: the final stage read ``5_route.odb`` and filled its rows again (:doc:`signoff-4`).
