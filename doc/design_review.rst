@@ -78,7 +78,7 @@ Every bench run, unit bench and model self-test named here passed on the frozen 
      - Macro power was counted twice in the IR check (about 7.3 mW a line buffer macro instead of 4).
      - Serious
      - The flow and sign-off read copies of the fakeram Liberty files with power removed.
-     - Sign-off power check on the final layout (runs/signoff-2, 91.9 mW); the ir check on the same power is open for the drop at the west edge
+     - Sign-off power check on the final layout (runs/signoff-2, 91.9 mW; runs/signoff-4, 94.4 mW); the ir check on the same power passes in runs/signoff-4
    * - B2
      - Straps on M5 and M7 over the macro row needed M6 landing pads, where M6 is the only horizontal signal layer.
      - Serious
@@ -193,12 +193,12 @@ Every bench run, unit bench and model self-test named here passed on the frozen 
      - The new grid's figures came from a placement only, with 13 mW of later cells missing.
      - Moderate
      - The document says so. The routed layout's figures are sign-off's.
-     - Sign-off ``ir`` of the next full pass (runs/)
+     - Sign-off ``ir`` of runs/signoff-3 (2.59% on VDD below the lowest M8 strap) and runs/signoff-4 (1.22% on VDD, 1.34% on VSS, passed)
    * - G9
      - Routing capacity on M6 and M7 under the denser via stacks was not counted.
      - Moderate
      - ``flow/pins.tcl`` reports 1,127 M6 tracks for 587 fabric pins a side. Global routing shows the rest.
-     - Global route overflow of the next full pass (runs/)
+     - Global routes of runs/route-3 and runs/route-4, no overflow on any layer, M6 at 28.3% and 28.1%
    * - G10
      - The 0.35 um track clearance for the fabric pins assumes that the M6 pads are centred on the straps.
      - Minor

@@ -3,7 +3,7 @@ Integration
 
 Mainmast-CAC (``cac_top``) is a hard block that you place four times on the chip, once for each UHD quadrant. Each instance is one flat ASAP7 layout with signal routing on M2 to M7, power on M8 and M9, and its supply pins on M9 under a bump array of its own. It runs three asynchronous clocks, carries the memory fabric's 585-bit feedthrough from its west edge to its east edge in two ``clk_fab`` cycles, and holds a thermal and supply sensor on a supply of its own, ``VDD_TS``. Ports and protocols are defined in :doc:`interface`, and :doc:`floorplan` derives the sizes used here.
 
-The block is not signed off yet. The layout described here is that of runs/route-3, the frozen RTL taken to GDS with the flow of commit 4ff67d1 and later, whose final stage takes the routed repair of ``make eco``. Its sign-off record is runs/signoff-3. Outline, pins, bumps, supply pins, straps, scan chains and the sensor's keep-out are measured on the routed database of runs/route-3, before ``make eco``, which changes only cells and signal wires. The clock figures come from its clock tree step (runs/cts-3). The drop, the power, the port skew, the slack and the netlist checks of this layout come from its sign-off (runs/signoff-3). Each figure below names the run that it comes from.
+The block is not signed off yet. A later layout, runs/route-4, halves the fabric clock's insertion delay (runs/cts-4), brings the drop to 1.22% and meets the fabric ports' setup, but was judged without its routed repair (runs/signoff-4); its figures replace those below once a repaired layout is judged. The layout described here is that of runs/route-3, the frozen RTL taken to GDS with the flow of commit 4ff67d1 and later, whose final stage takes the routed repair of ``make eco``. Its sign-off record is runs/signoff-3. Outline, pins, bumps, supply pins, straps, scan chains and the sensor's keep-out are measured on the routed database of runs/route-3, before ``make eco``, which changes only cells and signal wires. The clock figures come from its clock tree step (runs/cts-3). The drop, the power, the port skew, the slack and the netlist checks of this layout come from its sign-off (runs/signoff-3). Each figure below names the run that it comes from.
 
 Outline and orientation
 -----------------------

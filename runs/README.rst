@@ -168,3 +168,21 @@ Each row is one run of the flow that decided something. Figures are from the run
      -
      -
      -
+   * - :doc:`route-4`
+     - f1d6e10
+     - detailed routing (routed repair stopped)
+     - met (global routes)
+     - 0.00
+     - -20.6 (global routes)
+     - 0
+     - 0
+     -
+   * - :doc:`signoff-4`
+     - f1d6e10 (ECO=0)
+     - sign-off
+     - -35.4
+     - -0.11
+     - -19.4
+     - 0
+     - 0
+     - 16,657
