@@ -86,7 +86,9 @@ foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line match pin]} {
     continue
   }
-  set iterm [$block findITerm $pin]
+  # The report prints brackets bare, and get_pins reads them as a pattern
+  set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+  set iterm [expr {$sta_pin eq "" ? "NULL" : [sta::sta_to_db_pin $sta_pin]}]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
     puts "ECO: slow pin $pin left alone"
     continue
