@@ -1,7 +1,8 @@
 # Timing repair on the routed layout
 # Reads the routed database with sign-off's own parasitics of it (SPEF for the slow and the fast
 # corner, extracted by 'signoff run --only parasitics'), repairs slew, setup and hold, routes the
-# changed nets, fills the rows again and writes 5_4_eco.odb, and 6_1_fill.odb for the final stage.
+# block again from its guides, fills the rows again and writes 5_4_eco.odb, and 6_1_fill.odb for
+# the final stage. With ECO_TRIAL set it stops before routing.
 # The flow's own extraction read hold
 # 33 ps worse and setup 115 ps better than sign-off on the routed layout of the first full pass,
 # and its hold repair then inserted no buffer; on sign-off's parasitics the same repair took hold
@@ -65,12 +66,192 @@ foreach inst [$block getInsts] {
 }
 # Repair slew and capacitance, setup, then hold, with the fillers out of the rows
 # The repair reads sign-off's parasitics for every net that it does not touch, so its margins
-# are small: 5% of slew and capacitance, no setup margin and 5 ps of hold. The rounds are
-# bounded, since a hold round that cannot move its endpoint repeats without end.
+# are small: 5% of slew and capacitance, 5 ps of setup and 10 ps of hold, the latter two for the
+# block's second detailed route below, which gives every net new parasitics. The
+# rounds are bounded, since a hold round that cannot move its endpoint repeats without end.
 set rounds 500
 remove_fillers
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
+
+# Clock repairs, ahead of the data repairs, which then see their delays
+# Both read sign-off's parasitics at the slow corner. New buffers are BUFx12 or BUFx4 of the
+# tree's own flavour, and their short new nets are timed without wire until routed.
+set dbu [$block getDbUnitsPerMicron]
+proc eco_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc eco_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+}
+proc eco_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok px py
+    set x [expr {$x + $px / double([llength $iterms])}]
+    set y [expr {$y + $py / double([llength $iterms])}]
+  }
+  return [list $x $y]
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc off_macros {x y} {
+  set margin [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach box $::macro_boxes {
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin
+        && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Repeat the slow clock nets
+# The tree step's slew repair put its repeaters on the straight line from driver to loads; one
+# that fell on an SRAM was legalized beside it, and the net before it ran 58 um with 75 ps of slew
+# at the slow corner (runs/signoff-4), over the 60 ps limit. Each clock net with more than 55 ps at
+# a load gets a BUFx12 at the point, 3 um or more off the macros, that leaves the longer of its
+# two wires, from the driver and to the loads' centre, shortest. The points are tried every
+# micron within 30 um around the two ends.
+proc clock_slew_worst {net} {
+  set worst 0.0
+  foreach iterm [eco_loads $net] {
+    set worst [expr {max($worst, [get_property [eco_pin $iterm] slew_max])}]
+  }
+  return $worst
+}
+set clock_repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getBTermCount] || [eco_driver $net] eq ""} {
+    continue
+  }
+  set worst [clock_slew_worst $net]
+  if {$worst <= 55.0} {
+    continue
+  }
+  lassign [[eco_driver $net] getAvgXY] ok dx dy
+  set loads [eco_loads $net]
+  lassign [eco_centre $loads] lx ly
+  set core [$block getCoreArea]
+  set reach [expr {30 * $dbu}]
+  set best ""
+  set best_cost 0
+  for {set px [expr {max([$core xMin], min($dx, $lx) - $reach)}]} {$px <= min([$core xMax], max($dx, $lx) + $reach)} {set px [expr {$px + $dbu}]} {
+    for {set py [expr {max([$core yMin], min($dy, $ly) - $reach)}]} {$py <= min([$core yMax], max($dy, $ly) + $reach)} {set py [expr {$py + $dbu}]} {
+      set cost [expr {max(abs($px - $dx) + abs($py - $dy), abs($lx - $px) + abs($ly - $py))}]
+      if {($best eq "" || $cost < $best_cost) && [off_macros $px $py]} {
+        set best [list $px $py]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts [format "ECO: clock net %s %.1f ps at a load, no place off the macros" [$net getName] $worst]
+    continue
+  }
+  lassign $best px py
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [lmap iterm $loads {eco_pin $iterm}] \
+    -location [list [expr {$px / $dbu}] [expr {$py / $dbu}]] \
+    -buffer_name eco_clock_repeater_$clock_repeaters -net_name eco_clock_repeater_net_$clock_repeaters
+  [[lindex $loads 0] getNet] setSigType CLOCK
+  puts [format "ECO: clock net %s %.1f ps at a load, %d loads, %.1f um from driver to loads, repeater at (%.1f %.1f), %.1f um to the farther end" \
+    [$net getName] $worst [llength $loads] [expr {(abs($lx - $dx) + abs($ly - $dy)) / $dbu}] \
+    [expr {$px / $dbu}] [expr {$py / $dbu}] [expr {$best_cost / $dbu}]]
+  incr clock_repeaters
+}
+puts "ECO: $clock_repeaters clock repeaters"
+
+# Delay the early port registers
+# Sign-off holds the registers on port paths within 5% of the period of their clock's mean
+# arrival (42.1 ps for the pixel clock). On route 4 the pixel input registers of u_input were up
+# to 47.2 ps early at the slow corner (runs/signoff-4), since the tree step only moved late port
+# register leaves. Clock gates on port paths are not port registers there: the fabric's east
+# gates stand about 95 ps before the mean by design, and delaying one would delay its registers.
+# Each port register clocked more than 70% of that tolerance before the mean
+# gets BUFx4 stages in front of its clock pin, shared by the early port registers of its leaf net,
+# until it is within 60% of it.
+proc port_registers {ports} {
+  set registers {}
+  foreach path [find_timing_paths -from [get_ports $ports] -group_path_count 10000 -endpoint_path_count 1] {
+    dict set registers [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to [get_ports $ports] -group_path_count 10000 -endpoint_path_count 1] {
+    dict set registers [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  return [dict keys $registers]
+}
+proc clock_pin_arrival {iterm} {
+  return [get_property [eco_pin $iterm] arrival_max_rise]
+}
+set port_delays 0
+foreach {clock ports tolerance} {clk_pix pix_* 42.1 clk_fab fab_* 50.0 clk_ring ring_* 500.0} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$sum / max(1, $count)}]
+  set early [dict create]
+  set latest -1e9
+  set earliest 1e9
+  foreach inst [port_registers $ports] {
+    set clk [$inst findITerm CLK]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set arrival [clock_pin_arrival $clk]
+    set latest [expr {max($latest, $arrival - $mean)}]
+    set earliest [expr {min($earliest, $arrival - $mean)}]
+    if {$arrival < $mean - 0.7 * $tolerance} {
+      dict lappend early [[$clk getNet] getName] $clk
+    }
+  }
+  puts [format "ECO: %s mean arrival %.1f ps on %d register clock pins, port registers from %.1f to %.1f ps off it" \
+    $clock $mean $count $earliest $latest]
+  dict for {name clks} $early {
+    for {set stage 0} {$stage < 4} {incr stage} {
+      set first 1e9
+      foreach clk $clks {
+        set first [expr {min($first, [clock_pin_arrival $clk])}]
+      }
+      if {$first >= $mean - 0.6 * $tolerance} {
+        break
+      }
+      lassign [eco_centre $clks] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap clk $clks {eco_pin $clk}] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_port_delay_$port_delays -net_name eco_port_delay_net_$port_delays
+      [[lindex $clks 0] getNet] setSigType CLOCK
+      incr port_delays
+    }
+    set first 1e9
+    foreach clk $clks {
+      set first [expr {min($first, [clock_pin_arrival $clk])}]
+    }
+    puts [format "ECO: %s leaf %s, %d early port registers, %d delay stages, earliest now %.1f ps off the mean" \
+      $clock $name [llength $clks] $stage [expr {$first - $mean}]]
+  }
+}
+puts "ECO: $port_delays port register delay buffers"
+
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 
 # Split the wires that are slow on sign-off's parasitics
@@ -125,8 +306,8 @@ dict for {name iterms} $slow_loads {
   incr split_nets
 }
 puts "ECO: $split_nets slow nets split half way"
-repair_timing -setup -setup_margin 0 -max_iterations $rounds -verbose
-repair_timing -hold -hold_margin 5 -max_iterations $rounds -verbose
+repair_timing -setup -setup_margin 5 -max_iterations $rounds -verbose
+repair_timing -hold -hold_margin 10 -max_iterations $rounds -verbose
 
 # Delay the hold endpoints that repair left
 # repair_timing -hold can stop with an endpoint left in every round (RSZ-0064), as it did on a
@@ -159,76 +340,50 @@ puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 report_worst_slack -max
 report_worst_slack -min
 
-# Reroute every net whose pins changed or moved, and the nets of the changed cells' neighbours
-# On the first run the detailed router stopped with DRT-1231: a pin of an untouched register
-# beside new cells kept its old wire but had no access point left once its row neighbours
-# changed (runs/route-2). The nets of every cell within 2 um of a new, moved or resized cell in
-# its row are therefore routed again as well.
-set changed_insts {}
+# Route every signal net again from its guides
+# Routing only the changed nets and their neighbours' nets stopped the router twice on route 4,
+# 8 and 100 minutes in, with DRT-1231 on scan enable pins of untouched registers beside new cells
+# (u_smooth/differences_2[237], u_window.red_column[3][3]): a net that keeps its wires is handed
+# to the router's workers by its wires, and the pin's access points, computed afresh on the
+# changed rows, then lay outside the worker that its old wire reached. Every signal net therefore
+# loses its wires and keeps its guides, the unchanged ones from the routed stage's global route
+# and the changed ones from the incremental one, and the router routes the block again from
+# them; the power grid stays. The clock nets are routed again as well, so their skew is measured
+# again at sign-off.
+set changed_insts 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
   if {![dict exists $places $name] || [dict get $places $name] ne [inst_shape $inst]} {
-    lappend changed_insts $inst
+    incr changed_insts
   }
 }
-set reach [expr {2 * [$block getDbUnitsPerMicron]}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bin [expr {[$box xMin] / $reach}]} {$bin <= [$box xMax] / $reach} {incr bin} {
-    dict lappend bins "[$box yMin] $bin" $inst
-  }
-}
-proc neighbours {inst bins reach} {
-  set box [$inst getBBox]
-  set found {}
-  for {set bin [expr {[$box xMin] / $reach - 1}]} {$bin <= [$box xMax] / $reach + 1} {incr bin} {
-    foreach row [list [$box yMin] [expr {2 * [$box yMin] - [$box yMax]}] [$box yMax]] {
-      if {[dict exists $bins "$row $bin"]} {
-        lappend found {*}[dict get $bins "$row $bin"]
-      }
-    }
-  }
-  return $found
-}
-set reroute [dict create]
-foreach inst $changed_insts {
-  foreach other [concat [list $inst] [neighbours $inst $bins $reach]] {
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set reroute [$net getName] 1
-      }
-    }
-  }
-}
+set changed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $shapes $name] || [dict get $shapes $name] ne [net_shape $net]} {
-    dict set reroute $name 1
+    incr changed_nets
   }
 }
-proc destroy_wire {net} {
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-dict for {name flag} $reroute {
-  destroy_wire [$block findNet $name]
-}
-puts "ECO: [llength $changed_insts] cells new, moved or resized, [dict size $reroute] nets to reroute"
+puts "ECO: $changed_insts cells new, moved or resized, $changed_nets nets changed, $rerouted nets routed again"
 global_route -end_incremental -allow_congestion
 
-# Route, and route again after a pin without access point
-# A pin that the router cannot reach stops it with DRT-1231. Its net and its cell's neighbours'
-# nets lose their wires, and the router runs again, at most twice.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -237,32 +392,21 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
-  set command [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-    {*}$route_args]
-  if {![catch {tee -file $route_log $command} message]} {
-    break
-  }
-  set file [open $route_log]
-  set output [read $file]
-  close $file
-  if {$attempt > 2 || ![regexp {Pin (\S+) does not have access point} $output match pin]} {
-    error "eco.tcl: detailed routing failed: $message"
-  }
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "eco.tcl: detailed routing failed on $pin, which is not in the database"
-  }
-  foreach other [concat [list $inst] [neighbours $inst $bins $reach]] {
-    foreach iterm [$other getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        destroy_wire [$iterm getNet]
-      }
-    }
-  }
-  puts "ECO: no access point on $pin, its neighbourhood is routed again"
+if {[info exists ::env(ECO_TRIAL)]} {
+  puts "ECO: trial ends before routing"
+  exit
+}
+set route [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args]
+tee -file $::env(LOG_DIR)/5_4_eco_route.log $route
+
+# Antennas, as the route stage checks them
+if {[repair_antennas]} {
+  puts "ECO: antenna diodes inserted, routed again"
+  tee -file $::env(LOG_DIR)/5_4_eco_route_antenna.log $route
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco.tcl: nets left unrouted"
 }
 
 # Fill the rows again and write the repaired database
