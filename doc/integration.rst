@@ -3,7 +3,7 @@ Integration
 
 Mainmast-CAC (``cac_top``) is a hard block that you place four times on the chip, once for each UHD quadrant. Each instance is one flat ASAP7 layout with signal routing on M2 to M7, power on M8 and M9, and its supply pins on M9 under a bump array of its own. It runs three asynchronous clocks, carries the memory fabric's 585-bit feedthrough from its west edge to its east edge in two ``clk_fab`` cycles, and holds a thermal and supply sensor on a supply of its own, ``VDD_TS``. Ports and protocols are defined in :doc:`interface`, and :doc:`floorplan` derives the sizes used here.
 
-The block is not signed off yet. A later layout, runs/route-4, halves the fabric clock's insertion delay (runs/cts-4), brings the drop to 1.22% and meets the fabric ports' setup, but was judged without its routed repair (runs/signoff-4); its figures replace those below once a repaired layout is judged. The layout described here is that of runs/route-3, the frozen RTL taken to GDS with the flow of commit 4ff67d1 and later, whose final stage takes the routed repair of ``make eco``. Its sign-off record is runs/signoff-3. Outline, pins, bumps, supply pins, straps, scan chains and the sensor's keep-out are measured on the routed database of runs/route-3, before ``make eco``, which changes only cells and signal wires. The clock figures come from its clock tree step (runs/cts-3). The drop, the power, the port skew, the slack and the netlist checks of this layout come from its sign-off (runs/signoff-3). Each figure below names the run that it comes from.
+The block is not signed off yet. This page describes route 4 (runs/route-4), the frozen RTL taken to GDS with the flow of commit f1d6e10. Its sign-off (runs/signoff-4) judged the layout as the detailed router left it, without the routed repair of ``make eco``. It failed: the pixel clock's port registers are over their skew limit at SS, the project's clock slew check is over its limit at one pin, and setup and hold are missed without the routed repair (see Clocks and Port budgets). Outline, pins, bumps, supply pins, straps, scan chains and the sensor's keep-out are measured on the routed database of route 4. ``make eco`` changes only standard cells and signal and clock wires, and it keeps the order of the scan flip-flops, so these figures also hold for the repaired layout. The clock insertion delays come from the clock tree step of route 4 (runs/cts-4). The drop, the power, the port skew, the slack and the netlist checks come from its sign-off (runs/signoff-4) and will change with the routed repair. Each figure below names the run that it comes from.
 
 Outline and orientation
 -----------------------
@@ -24,14 +24,14 @@ Outline and orientation
      - 1.08 um on every side
      -
 
-``flow/floorplan.tcl`` fixes the core at 404.19 x 269.46 um, which holds the frozen netlist's 56,587 um2 of cells and macros at 52% utilization and 1.5:1 (runs/route-3). It adds four rows (1.08 um) on every side for the die, so that the outermost rails and their vias stay inside it. The outline no longer follows the synthesized netlist, so a new synthesis or a routed repair leaves the die and its bumps where they are. The table gives the outline of the routed database of runs/route-3.
+``flow/floorplan.tcl`` fixes the core at 404.19 x 269.46 um, which holds the frozen netlist's 56,587 um2 of cells and macros at 52% utilization and 1.5:1 (the floorplan of runs/route-4). It adds four rows (1.08 um) on every side for the die, so that the outermost rails and their vias stay inside it. The outline no longer follows the synthesized netlist, so a new synthesis or a routed repair leaves the die and its bumps where they are. The table gives the outline of the routed database of runs/route-4.
 
 Every coordinate on this page is in the block's own frame, with the origin at the lower left corner of the die and the block in R0. In R0 the long side runs west to east, the twelve line buffer SRAMs stand along the south edge, pixels enter at the north edge and leave at the south edge, and the fabric crosses from west to east. Place every instance in R0. The edges of :doc:`interface`, the pin table and the bump map hold only in that orientation, and an instance mirrored about its vertical axis (MY or R180) would take the fabric words in at its east edge.
 
 Pins
 ----
 
-North and south pins are on M5 (0.024 x 0.24 um), west and east pins on M6 (0.24 x 0.032 um). Every pin lies on the die edge on a routing track. The positions below are the pin centres in the routed database of runs/route-3. They are set at the floorplan from the outline, the macros, the sensor and the power grid, and ``make eco`` moves none of them.
+North and south pins are on M5 (0.024 x 0.24 um), west and east pins on M6 (0.24 x 0.032 um). Every pin lies on the die edge on a routing track. The positions below are the pin centres in the routed database of runs/route-4. They are set at the floorplan from the outline, the macros, the sensor and the power grid, and ``make eco`` moves none of them.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ North and south pins are on M5 (0.024 x 0.24 um), west and east pins on M6 (0.24
    * - Edge
      - Layer
      - Ports
-     - Position in runs/route-3
+     - Position in runs/route-4
    * - North
      - M5
      - ``scan_in[15:0]``
@@ -76,7 +76,7 @@ North and south pins are on M5 (0.024 x 0.24 um), west and east pins on M6 (0.24
 
 North and south pins are at least 0.096 um apart, so each has a free M5 track on either side. Within each north and south group the pins go one after the other onto the free track nearest the group's target, so they are not in bit order. ``ring_node_id[3]`` is the westmost pin of the ring group and ``ring_node_id[2]`` the eastmost, for example. Take each pin's position from the abstract LEF.
 
-Fabric bit *i* of ``fab_in_data`` sits at exactly the height of bit *i* of ``fab_out_data``, and so do the valid pins and credit bit *i* of ``fab_crd_out`` and ``fab_crd_in``. A neighbour whose fabric pins keep the same order therefore connects with straight M6 wires. The fabric pins lie in the lower half of the SRAM row and leave out the M6 tracks within 0.35 um of the centre line of an M8 strap, where M6 carries the landing pads of the strap vias. Of the 586 steps between neighbouring west pins, 524 are 0.128 um (every second M6 track), 46 are 0.064 um (adjacent tracks) and 16 are gaps of 0.768 to 0.832 um, one every 5 um at the strap heights. Every fabric pin is at least 0.352 um from a strap's centre line in runs/route-3. The lowest gap, at y = 4.7 um, lies under no strap, since the grid's lowest M8 strap is at y = 9.704 um.
+Fabric bit *i* of ``fab_in_data`` sits at exactly the height of bit *i* of ``fab_out_data``, and so do the valid pins and credit bit *i* of ``fab_crd_out`` and ``fab_crd_in``. A neighbour whose fabric pins keep the same order therefore connects with straight M6 wires. The fabric pins lie in the lower half of the SRAM row and leave out the M6 tracks within 0.35 um of the centre line of an M8 strap, where M6 carries the landing pads of the strap vias. Of the 586 steps between neighbouring west pins, 524 are 0.128 um (every second M6 track), 46 are 0.064 um (adjacent tracks) and 16 are gaps of 0.768 to 0.832 um, one every 5 um at the strap heights. In runs/route-4 every fabric pin is at least 0.352 um from a strap's centre line, and every gap lies under an M8 strap, the lowest (y = 4.7 um) under the ``VDD`` strap at y = 4.704 um.
 
 Supplies and bumps
 ------------------
@@ -103,9 +103,9 @@ The block has three supplies: ``VDD`` (0.7 V), ``VSS`` and ``VDD_TS`` (0.7 V), w
      - 178.128 and 228.128
      - 221.704
 
-The positions are the pad centres of ``signoff/cac_bumps.toml``, which is the table that the floorplan of runs/route-3 wrote. Its sensor centre is at (203.128, 221.704) um, so a ``VDD`` bump lies directly over the sensor. ``make bumps`` writes that table from the power grid after each floorplan, with twelve feed points on M9 under each pad for the drop analysis. With the outline fixed, the sensor and the bumps stay in these places.
+The positions are the pad centres of ``signoff/cac_bumps.toml``, which is the same table that the floorplan of runs/route-4 wrote. Its sensor centre is at (203.128, 221.704) um, so a ``VDD`` bump lies directly over the sensor. ``make bumps`` writes that table from the power grid after each floorplan, with twelve feed points on M9 under each pad for the drop analysis. With the outline fixed, the sensor and the bumps stay in these places.
 
-Under each bump column lie four vertical M9 straps of 1.6 um, 1.04 um apart (9.52 um across), which run the height of the core (y = 1.071 to 270.549 um) and are the block's supply pins. In runs/route-3 the pins are these:
+Under each bump column lie four vertical M9 straps of 1.6 um, 1.04 um apart (9.52 um across), which run the height of the core (y = 1.071 to 270.549 um) and are the block's supply pins. In runs/route-4 the pins are these:
 
 .. list-table::
    :header-rows: 1
@@ -129,39 +129,35 @@ The west and east ``VDD`` straps are the parts inside the core of the groups one
 Power grid
 ^^^^^^^^^^
 
-:doc:`floorplan` (Power grid) derives the grid. The M1 and M2 rails on the rows feed vertical M5 straps of 0.12 um, one of each rail every 5.4 um. Horizontal M8 straps of 1.6 um alternate between ``VDD`` and ``VSS`` every 5 um, so each M5 strap meets an M8 strap of its own rail every 10 um and joins it there through a via stack. In runs/route-3 the M8 straps lie at y = 9.704 + 5 k um up to 269.704 um, ``VSS`` for even k, and none lies below y = 9.704 um. At y = 224.704 um, 3 um above the sensor's centre, the ``VDD`` strap is cut from x = 166.14 to 236.22 um, and the ``VDD_TS`` strap runs from x = 173.368 to 232.888 um between the two ``VDD_TS`` bumps. M6 and M7 carry no strap, only the landing pads of the via stacks under the M8 straps, which cost each of them about a third of its routing resources at global routing (runs/route-3). The M9 straps above collect the M8 straps and carry the bumps.
+:doc:`floorplan` (Power grid) derives the grid. The M1 and M2 rails on the rows feed vertical M5 straps of 0.12 um, one of each rail every 5.4 um. Horizontal M8 straps of 1.6 um alternate between ``VDD`` and ``VSS`` every 5 um, so each M5 strap meets an M8 strap of its own rail every 10 um and joins it there through a via stack. In runs/route-4 the M8 straps lie at y = 4.704 + 5 k um up to 269.704 um, ``VDD`` for even k, so the lowest strap is a ``VDD`` strap 3.6 um above the core's edge. At y = 224.704 um, 3 um above the sensor's centre, the ``VDD`` strap is cut from x = 166.14 to 236.22 um, and the ``VDD_TS`` strap runs from x = 173.368 to 232.888 um between the two ``VDD_TS`` bumps. M6 and M7 carry no strap, only the landing pads of the via stacks under the M8 straps, which cost each of them about a third of its routing resources at global routing (32.6% on M6 and 32.5% on M7 in runs/route-4). The M9 straps above collect the M8 straps and carry the bumps.
 
 Drop
 ^^^^
 
-The block's share of the static drop is 2% of the supply (14 mV) on each of the three nets, from its bump pads to its cells, at the workload's power. This is the specification's limit. The drop of runs/route-3 is sign-off's (runs/signoff-3), and it misses the limit on ``VDD`` in the south-west corner.
+The block's share of the static drop is 2% of the supply (14 mV) on each of the three nets, from its bump pads to its cells, at the workload's power. This is the specification's limit. Route 4 meets it on every net at sign-off (runs/signoff-4).
 
 .. list-table::
    :header-rows: 1
 
    * - Net
      - Limit
-     - Grid at placement (runs/grid-1)
-     - Layout of runs/route-3
+     - Layout of runs/route-4 (runs/signoff-4)
    * - ``VDD``
      - 2%
-     - 0.93% (6.5 mV)
-     - 2.59% (18.1 mV) at (1.3, 1.9) um, below the lowest M8 strap
+     - 1.22% (8.5 mV)
    * - ``VSS``
      - 2%
-     - 0.55% (3.8 mV)
-     - 1.64% (11.5 mV)
+     - 1.34% (9.4 mV)
    * - ``VDD_TS``
      - 2%
-     - not analysed
      - 0.10% (0.7 mV)
 
-The placement figures come from sign-off's drop script run on the placement of runs/route-2 with this grid redrawn, worst at the fabric registers in the south-west corner. The cells added after placement, 13 mW of the 91.9 mW, were left out of that analysis, so it does not show whether the routed layout meets 2%.
+The figures are those of the layout without its routed repair. The cells that ``make eco`` adds are not in them, so the drop is measured again at the next sign-off.
 
 Power
 ^^^^^
 
-One instance takes 97.95 mW at TT on the workload test (runs/signoff-3), which puts four instances at 391.8 mW. Of the 91.9 mW of the previous layout (runs/signoff-2), 49.0 mW are the SRAMs (4.0 mW for each line buffer and 0.5 mW for each lens table) and 0.21 mW the sensor, which sign-off adds from the specification's fixed figure for each macro, since the SRAM views' own power is removed. The SRAM share and everything that depends on it, the drop included, are estimates.
+One instance takes 94.4 mW at TT on the workload test (runs/signoff-4), which puts four instances at 377.6 mW. Of this, 49.0 mW are the SRAMs (4.0 mW for each line buffer and 0.5 mW for each lens table) and 0.21 mW the sensor, which sign-off adds from the specification's fixed figure for each macro, since the SRAM views' own power is removed. The SRAM share and everything that depends on it, the drop included, are estimates.
 
 Clocks
 ------
@@ -171,23 +167,23 @@ Clocks
    :widths: 12 22 12 10 14 30
 
    * - Clock
-     - Pin (runs/route-3)
+     - Pin (runs/route-4)
      - Period in ``func``
      - Period in ``shift``
      - Uncertainty, setup / hold
-     - Insertion delay at SS (runs/cts-3)
+     - Insertion delay at SS (runs/cts-4)
    * - ``clk_pix``
      - North, x = 203.196 um
      - 841.75 ps
      - 10 ns
      - 25 / 8 ps
-     - 614.8 ps mean over the free registers
+     - 614.4 ps
    * - ``clk_fab``
      - West, y = 84.112 um
      - 1000 ps
      - 10 ns
      - 30 / 8 ps
-     - 975.4 to 986.0 ps
+     - 489.4 ps, groups 478.9 to 493.4 ps
    * - ``clk_ring``
      - North, x = 292.572 um
      - 10 ns
@@ -195,7 +191,11 @@ Clocks
      - 300 / 8 ps
      - 300.5 ps
 
-The three clocks are asynchronous to each other. The insertion delays are the mean arrivals from the clock pin to the registers at the slow corner on placement parasitics, measured by the clock tree step of runs/route-3 (runs/cts-3). No routed figure is recorded yet. ``clk_fab`` enters only on the west edge, and its trunk crosses the block to the east column. Its insertion delay is nearly a whole period, because the slow-net repair puts a repeater every 30 um on the 350 um branch to the east column and balancing delays the west column to match. Sign-off limits how far a register on a port path may lie from its clock's mean arrival (50 ps for ``clk_fab``). On runs/route-3 the port registers lie up to 68.9 ps from the mean at SS on ``clk_fab`` (72 of 1,171 over 50 ps) and up to 66.6 ps on ``clk_pix`` (limit 42.1 ps), so the check fails (runs/signoff-3).
+The three clocks are asynchronous to each other. The insertion delays are the mean arrivals from the clock pin to all registers of the clock at the slow corner on placement parasitics, as the clock tree step of route 4 measured them (runs/cts-4). The ``clk_fab`` groups are the registers under each of its sixteen clock gates. The ``clk_ring`` figure is the step's own mean after balancing. On the routed layout sign-off put the mean ``clk_pix`` arrival at 557.8 ps at SS (runs/signoff-4).
+
+``clk_fab`` enters only on the west edge and clocks the two feedthrough columns at the west and east edges. Its top is built by hand (:doc:`floorplan`, Clock tree). A buffer beside the port drives a trunk east through the SRAM channels, with a repeater at most 65 um apart and seven stages to a hub at the east column, and a string of seven buffers at the west column gives that column the same number of stages (runs/cts-4). Its insertion delay is about half that of route 3, whose tree builder put the root in the middle of the block and clocked the west column through a trunk there and back (975.4 to 986.0 ps, runs/cts-3).
+
+Sign-off holds every register on a port path within 5% of the period of its clock's mean arrival, which is 42.1 ps for ``clk_pix`` and 50 ps for ``clk_fab``. On route 4 ``clk_fab`` and ``clk_ring`` keep within their limits at every corner, and ``clk_pix`` does at TT and FF. At SS the pixel input registers in ``u_input`` stand up to 47.2 ps before the mean (16 of 91 port registers over 42.1 ps), so the check fails (runs/signoff-4). The project's clock slew check fails as well, with 75.1 ps at SS against 60 ps at one repeater of the clock net repair (runs/signoff-4). The routed repair adds delay in front of early port registers and mends slow clock nets (:doc:`floorplan`, Routing), but no sign-off has judged it yet.
 
 The port budgets below count from the mean clock arrival at the block's registers, so you must treat the insertion delay as part of your own clock tree. For the fabric the input and output budgets of 500 ps add up to the whole 1,000 ps period, which leaves only the uncertainty that each side holds back. Where the capturing side of a link is clocked later than the launching side by d, d comes out of the 8 ps of hold uncertainty, and where it is clocked earlier, d comes out of the 30 ps of setup uncertainty. Words run east and credits west, so every link carries paths both ways and the hold figure binds in both directions. Keep the mean ``clk_fab`` arrival at the fabric registers of the west neighbour and of the east neighbour each within 8 ps of this block's, which puts the two neighbours within 16 ps of each other. This holds for neighbours with the same budgets as this block.
 
@@ -237,7 +237,9 @@ An input budget is the time that the top may take from its clock edge to the blo
      - asynchronous, to the synchronizer within one period, no hold check
      - 0 / 4.5 ns
 
-In ``shift`` mode ``scan_mode`` bypasses the reset synchronizers, so the tester drives the resets as synchronous inputs. The flow repairs hold on the three reset paths as ``shift`` holds them, against the clock's mean arrival, and after the clock tree ``rst_pix_n`` read +4.0 ps at the slow corner on placement parasitics (runs/cts-3). On the routed layout ``rst_fab_n`` misses hold in ``shift`` by 29.5 ps at SS (runs/signoff-3).
+On route 4 without the routed repair, sign-off misses setup by 35.4 ps at SS on 8 endpoints inside the block (``u_shift.offset`` to ``u_smooth/shifted_1``), and every port path meets setup, the fabric inputs included. Hold is missed in both modes, by up to 19.4 ps at FF on 158 endpoints, 12.4 ps at TT and 8.5 ps at SS (runs/signoff-4).
+
+In ``shift`` mode ``scan_mode`` bypasses the reset synchronizers, so the tester drives the resets as synchronous inputs. Sign-off times their hold in ``shift`` against the clock's mean arrival. From the clock tree on, the flow holds each reset path to a minimum delay of 100 ps from the port to the first stage of its synchronizer, free of clock latency (runs/route-4), and the routed repair leaves the reset paths alone (:doc:`floorplan`, Routing). The sign-off record of route 4 does not single out the reset paths among its hold misses.
 
 Resets
 ------
@@ -291,7 +293,7 @@ The eastbound channel (576 data bits and valid) and the westbound credits (8 bit
      - Sampled by the east neighbour
      - Sampled by the west neighbour
 
-The sign-off bench measured two cycles for every word and credit of every run on the netlist of runs/route-2 (runs/signoff-2). On runs/route-3 the bench passed on the final netlist again, and the netlist feedthrough check found every one of the 585 bits exactly two cycles (runs/signoff-3). The valid and credit stages reset with ``rst_fab_n``. The data stages have no reset and load only with a valid word, so ``fab_out_data`` holds the last valid word between words and through a fabric reset.
+The sign-off bench measured two cycles for every word and credit of every run on the netlist of runs/route-2 (runs/signoff-2). On route 4 the bench passed on the synthesized and final netlists, and the netlist feedthrough check found every one of the 585 bits exactly two cycles on the final netlist (runs/signoff-4). The valid and credit stages reset with ``rst_fab_n``. The data stages have no reset and load only with a valid word, so ``fab_out_data`` holds the last valid word between words and through a fabric reset.
 
 Scan
 ----
@@ -387,12 +389,12 @@ In ``shift`` mode you hold ``scan_mode`` and ``scan_en`` at 1 and run every cloc
      - 393.660
      - 397.596
 
-The lengths and positions are those of runs/route-3, 15,899 flip-flops in all. Each chain was followed in the routed database from ``scan_in[i]`` through the buffers to ``scan_out[i]``, and its length and its first and last flip-flops equal those of the chain list that the flow wrote for it. The clock tree step orders each chain by clock leaf and keeps its flip-flops and its ends (runs/cts-3). The longest chain takes 1,095 shift cycles, 10.95 us at 100 MHz. The scan flush of this layout's netlist passed on all sixteen chains (runs/signoff-3). The chains are stitched by location after placement, so a new placement gives new lengths. The flow writes each chain's domain, length and flip-flops in order to ``scan_chains.txt`` among its reports.
+The lengths and positions are those of runs/route-4, 15,899 flip-flops in all, which is every flip-flop of the layout. Each chain was followed in the routed database from ``scan_in[i]`` through the buffers to ``scan_out[i]``, and its flip-flops, in order, equal those of the chain list that the flow wrote for it. The clock tree step orders each chain by clock leaf and keeps its flip-flops and its ends (runs/cts-4), and ``make eco`` keeps their order. The longest chain takes 1,095 shift cycles, 10.95 us at 100 MHz. The scan flush of this layout's netlist passed on all sixteen chains (runs/signoff-4). The chains are stitched by location after placement, so a new placement gives new lengths. The flow writes each chain's domain, length and flip-flops in order to ``scan_chains.txt`` among its reports.
 
 Thermal sensor
 --------------
 
-The sensor ``cac_tsense`` is a 14 x 14 um macro in the logic band, centred west to east with its centre 48.8 um below the top of the core. In runs/route-3 it spans (196.128, 214.704) to (210.128, 228.704) um, with its centre at (203.128, 221.704) um. It is clocked by ``clk_ring`` and read through the ``SENSOR`` register.
+The sensor ``cac_tsense`` is a 14 x 14 um macro in the logic band, centred west to east with its centre 48.8 um below the top of the core. In runs/route-4 it spans (196.128, 214.704) to (210.128, 228.704) um, with its centre at (203.128, 221.704) um. It is clocked by ``clk_ring`` and read through the ``SENSOR`` register.
 
 .. list-table::
    :header-rows: 1
@@ -400,9 +402,9 @@ The sensor ``cac_tsense`` is a 14 x 14 um macro in the logic band, centred west 
    * - Item
      - Value
    * - Cell keep-out
-     - 5 um on every side, a halo and a placement blockage from (191.128, 209.704) to (215.128, 233.704) um. No cell lies within it in runs/route-3, where the nearest cell other than a filler is 5.008 um from the sensor.
+     - 5 um on every side, a halo and a placement blockage from (191.128, 209.704) to (215.128, 233.704) um. No cell lies within it in runs/route-4, where the nearest cell other than a filler, a tap cell of a cut row, is 5.008 um from the sensor.
    * - Routing over the sensor
-     - M1 to M7 closed by its abstract, with obstructions on M1 to M6 and on M7 its supply pins. The flow adds a routing blockage only where the abstract leaves a layer open, and runs/route-3 needed none. No signal wire crosses the sensor in runs/route-3. The only wires inside its outline are the 15 M5 wires that end on its own pins at its south edge.
+     - M1 to M7 closed by its abstract, with obstructions on M1 to M6 and on M7 its supply pins. The flow adds a routing blockage only where the abstract leaves a layer open, and runs/route-4 needed none. No signal wire crosses the sensor in runs/route-4. The only wires inside its outline are the 15 M5 wires that end on its own pins at its south edge.
    * - Supply
      - ``VDD_TS`` at 0.7 V from its two bumps, through the M8 ``VDD_TS`` strap 3 um above the sensor's centre (y = 224.704 um) to its M7 supply pins
    * - Ground
@@ -410,7 +412,7 @@ The sensor ``cac_tsense`` is a 14 x 14 um macro in the logic band, centred west 
    * - Power
      - 0.21 mW, the specification's figure
    * - Drop on ``VDD_TS``
-     - 0.10% (runs/signoff-3)
+     - 0.10% (runs/signoff-4)
 
 ``VDD_TS`` feeds nothing but the sensor, and it reaches the block only through its two bumps. The keep-out and the routing blockage are part of the block's layout. The block's signals use M2 to M7 and its power grid M8 and M9 across its whole area, so the top has no layer left to route over an instance.
 
@@ -419,7 +421,7 @@ Estimates
 
 The SRAM views (``fakeram7_2048x39`` and ``fakeram7_256x32``) exist only at typical (0.7 V, 25 C), and the flow and sign-off use the same view at SS, TT and FF, with twice the derate on the macros' cell delays. These figures rest on those views and are estimates:
 
-- the slack of every path into or out of an SRAM at SS and FF in sign-off (runs/signoff-2, and runs/signoff-3 for this layout),
+- the slack of every path into or out of an SRAM at SS and FF in sign-off, where route 4's worst hold, -19.4 ps at FF, ends at an SRAM data input (runs/signoff-4),
 - the SRAM arcs inside the Liberty timing models at SS and FF,
 - the SRAMs' 49.0 mW, which come from the specification's fixed figures, and with them the block's power and its drop.
 
@@ -435,4 +437,6 @@ Hand-off views
 - SPEF for each corner and SDC for each mode,
 - the sensor's LEF, Liberty and simulation model.
 
-runs/views-1 records how they were built for the layout of runs/route-2 and how they compare with that layout. A top of two abutted instances has read the SS and FF models of runs/route-3 with ``clk_fab`` propagated to their clock pins (runs/views-1, Top-level reading of the route 3 views), and the fabric links met setup and hold with the east instance clocked from 137.3 ps early to 86.1 ps late at FF, the narrower corner, without derates. Propagate the clock to the models' pins, because with an ideal clock OpenSTA takes each model's clock tree off its arcs and reads these links 110 ps optimistic at SS.
+runs/views-1 records how they were built for the layout of runs/route-2 and how they compare with that layout. For route 4 every view was built and checked (runs/signoff-4). The models' setup and hold at the inputs are within 0.0 ps of the block's, and their latest clock-to-output within 0.1 ps at SS. The models carry only the latest clock-to-output, so a top reads the earliest arrival at the block's outputs up to 21.6 ps late at SS, and its hold checks on paths from the block are optimistic by as much.
+
+A top of two abutted instances has read the SS and FF models of route 3 with ``clk_fab`` propagated to their clock pins (runs/views-1, Top-level reading of the route 3 views). That reading has not been repeated with the models of route 4, whose fabric clock insertion is about half that of route 3. Propagate the clock to the models' pins, because with an ideal clock OpenSTA takes each model's clock tree off its arcs, and it read the links between the models of route 3 110 ps optimistic at SS.
