@@ -6,7 +6,7 @@ The frozen RTL (commit 8439118) was taken to GDS with the flow of commit f1d6e10
 Changes since route 3
 ---------------------
 
-- The M8 straps start with whichever rail fits lowest in the core, so that the south-west corner, which read 2.59% of drop in :doc:`signoff-3`, has a strap 4.7 um above the core's edge (commit 8470d10).
+- The M8 straps start with whichever rail fits lowest in the core, so that the south-west corner, which read 2.59% of drop in :doc:`signoff-3`, has a strap at y = 4.704 um, 3.6 um above the core's edge (commit 8470d10).
 - The fabric clock has a top of its own, the late port register leaves of ``clk_pix`` are chained from higher up, the SRAM chains run along the channels, and slow nets of clock gates are buffered beside the gate first (:doc:`cts-4`).
 - The reset synchronizers' inputs are held to a minimum delay of 100 ps free of clock latency in the tree step, in place of the input delay at the mean arrival that broke their maximum delay.
 - ``flow/eco.tcl`` reads the constraints again on sign-off's parasitics, so that the port budgets count from each corner's mean clock arrival as in sign-off. With the reference pin that the tree step had written into the SDC, the fabric credit inputs read 38 ps of hold on the global routes, and 9 ps read afresh. It also splits nets over 250 ps of slew instead of 300 ps, and puts a string of BUFx2 in front of any hold endpoint that repair leaves.

@@ -44,7 +44,7 @@ Sign-off command
 Causes
 ------
 
-The drop now meets 2% everywhere. The M8 straps start with whichever rail fits lowest, so the south-west corner, which read 2.59% in :doc:`signoff-3` below the lowest strap, has a VDD strap 4.7 um above the core's edge.
+The drop now meets 2% everywhere. The M8 straps start with whichever rail fits lowest, so the south-west corner, which read 2.59% in :doc:`signoff-3` below the lowest strap, has a VDD strap at y = 4.704 um, 3.6 um above the core's edge.
 
 The setup and hold misses are those of a layout without its routed repair. ``make eco``, which on route 3 took hold from -35.4 to about 0 ps on sign-off's parasitics, read -35.4 ps of setup and -19.4 ps of hold on this layout before its repair and +0.9 ps and +5.0 ps after it, but its router stopped twice on the SE pins of untouched scan flops (:doc:`route-4`). The fabric clock's new top removed the cause of route 3's fabric port miss: the ports' setup is met.
 
