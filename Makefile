@@ -111,7 +111,7 @@ route: grt
 ECO ?= 1
 ECO_SPEF = $(WORK_HOME)/eco_parasitics
 eco: route
-	$(call stage,eco,flow/eco.tcl signoff/cac.toml signoff/cac.limits.toml $(wildcard flow/constraints/*.sdc),$(STAMPS)/route,$(RESULTS)/5_4_eco.odb, \
+	$(call stage,eco,flow/eco.tcl flow/check_drivers.tcl signoff/cac.toml signoff/cac.limits.toml $(wildcard flow/constraints/*.sdc),$(STAMPS)/route,$(RESULTS)/5_4_eco.odb, \
 		rm -f $(LOGS)/5_4_eco.log $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb; \
 		signoff run signoff/cac.toml --only parasitics -D stage=5_route --out $(ECO_SPEF) \
 			> $(LOGS)/5_4_eco_parasitics.log 2>&1; \

@@ -8,6 +8,7 @@
 # and its hold repair then inserted no buffer; on sign-off's parasitics the same repair took hold
 # from -37 to +4 ps.
 
+source [file join [file dirname [file normalize [info script]]] check_drivers.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
 load_design 5_route.odb 5_route.sdc
@@ -64,6 +65,7 @@ set places [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [inst_shape $inst]
 }
+set driver_faults_before [driver_faults $block]
 # Repair slew and capacitance, setup, then hold, with the fillers out of the rows
 # The repair reads sign-off's parasitics for every net that it does not touch, so its margins
 # are small: 5% of slew and capacitance, 5 ps of setup and 10 ps of hold, the latter two for the
@@ -274,6 +276,14 @@ foreach line [split $slew_report "\n"] {
     puts "ECO: slow pin $pin left alone"
     continue
   }
+
+  # Split only at loads
+  # The report also lists slow driver pins. Handed to insert_buffer as a load, a driver moved
+  # onto the new net, which left the buffer's input undriven and the new net with two drivers
+  # (27 nets of the first repair of route 4, runs/signoff-5).
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
   dict lappend slow_loads [[$iterm getNet] getName] $iterm
 }
 set split_nets 0
@@ -339,6 +349,9 @@ check_placement -verbose
 puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"
 report_worst_slack -max
 report_worst_slack -min
+
+# Check every net for one driver
+check_drivers $block $driver_faults_before
 
 # Route every signal net again from its guides
 # Routing only the changed nets and their neighbours' nets stopped the router twice on route 4,
