@@ -186,3 +186,21 @@ Each row is one run of the flow that decided something. Figures are from the run
      - 0
      - 0
      - 16,657
+   * - :doc:`eco-1`
+     - a567ff4
+     - routed repair (27 nets split wrongly)
+     - +6.3 (before routing)
+     -
+     - +10.0 (before routing)
+     - 0
+     - 0
+     -
+   * - :doc:`signoff-5`
+     - a567ff4
+     - sign-off
+     - -119.9
+     - -3.02
+     - +1.9
+     - 0
+     - 0
+     - 16,706
