@@ -144,6 +144,9 @@ Each new check was seen to fail once on a bad input. The RTL faults were planted
    * - Feedthrough on the netlist
      - Testbench expecting 3 cycles
      - all 585 bits reported at 2 cycles, FAIL
+   * - Driver check of the routed repair (``flow/check_drivers.tcl``)
+     - The repaired database of runs/eco-1, in which 27 slow nets were split with their driver behind the new buffer
+     - ``the repair left 54 nets without exactly one driver`` (27 without a driver, 27 with two), FAIL. On the routed database of route 4 it passes with none
    * - ``reset_all``: first fabric reset exactly four cycles
      - Fabric reset ignored unless the port stays low for five cycles (``cac_fabric``)
      - ``fab_out_valid 1 at edge 72448, expected 0`` in the four-cycle reset, FAIL
