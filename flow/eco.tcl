@@ -72,6 +72,12 @@ set driver_faults_before [driver_faults $block]
 # block's second detailed route below, which gives every net new parasitics. The
 # rounds are bounded, since a hold round that cannot move its endpoint repeats without end.
 set rounds 500
+
+# Keep the platform's don't-use cells out of the repair
+# The flow's own stages set them, a run script does not. Without them the slew repair put a
+# HB1xp67 delay cell on a 135 um wire of the shifter's select net, with 518.6 ps of slew behind
+# it and setup missed by 134.8 ps at SS (runs/signoff-6).
+set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental

@@ -204,3 +204,21 @@ Each row is one run of the flow that decided something. Figures are from the run
      - 0
      - 0
      - 16,706
+   * - :doc:`eco-2`
+     - 5f8e4b4
+     - routed repair
+     - +6.3 (before routing)
+     -
+     - +10.0 (before routing)
+     - 0
+     - 0
+     -
+   * - :doc:`signoff-6`
+     - 59560bf
+     - sign-off (clean checkout)
+     - -134.8
+     - -3.69
+     - +1.9
+     - 0
+     - 0
+     - 16,706

@@ -71,7 +71,7 @@ Detailed routing of the whole block from its guides ran without DRT-1231. It too
 
 The 485 cells that the stage added, counted by name and master in the repaired database against the routed one, are 359 hold buffers (HB4xp67, although the repair's summary line reports 65), 115 BUFx4 splitting slow nets, eight BUFx4 delaying port registers, one BUFx12 clock repeater and two cells of the slew repair. No cell was removed.
 
-Of the 115 split nets, 27 were split wrongly: their driver pin was in the slew report beside their loads and went behind the new buffer with them, which left the buffer's input undriven. The stage had no check for that, and the broken nets were routed. Sign-off found them (:doc:`signoff-5`), and commit 5f8e4b4 splits at loads only and checks every net for one driver before routing. This layout is therefore not the one to hand over, and the stage runs again on route 4 with that fix.
+Of the 115 split nets, 27 were split wrongly: their driver pin was in the slew report beside their loads and went behind the new buffer with them, which left the buffer's input undriven. The stage had no check for that, and the broken nets were routed. Sign-off found them (:doc:`signoff-5`), and commit 5f8e4b4 splits at loads only and checks every net for one driver before routing. This layout is therefore not the one to hand over, and the stage ran again on route 4 with that fix (:doc:`eco-2`).
 
 The sign-off of this layout is :doc:`signoff-5`.
 
