@@ -25,4 +25,4 @@ With the 27 nets now split at their loads, setup repair found 19 endpoints to re
 
 Detailed routing of the whole block from its guides ran without DRT-1231 again. It took 111 minutes with a peak of 38.7 GB and ended with no violation after six rounds (36,224 markers after the first, then 5,403, 4,428, 209, 14 and 0). The routes are 1,083,439 um long with 1,205,450 vias. The antenna check found no violation.
 
-The sign-off of this layout is :doc:`signoff-6`. It showed one more weakness of the stage: the slow net repair (``repair_design``) put a HB1xp67 delay cell (``wire30145``) on a 135 um wire of the shifter's select net from ``u_shift.whole_select[3][1]``, since the stage, a run script of its own, never set the platform's don't-use cells as the flow's stages do. The same cell is in the first run's layout. The hold buffers (HB4xp67, 359 of them in the first run) are also cells of that list, which sign-off does not forbid. Commit after this run: the stage sets the don't-use cells before its repairs (not laid out).
+The sign-off of this layout is :doc:`signoff-6`. It showed one more weakness of the stage: the slow net repair (``repair_design``) put a HB1xp67 delay cell (``wire30145``) on a 135 um wire of the shifter's select net from ``u_shift.whole_select[3][1]``, since the stage, a run script of its own, never set the platform's don't-use cells as the flow's stages do. The same cell is in the first run's layout. The hold buffers (HB4xp67, 359 of them in the first run) are also cells of that list, which sign-off does not forbid. Commit a3e86db: the stage sets the don't-use cells before its repairs. A trial of it on route 4, stopped before routing, read setup +6.3 ps and hold +10.0 ps as before, with 532 hold buffers from the allowed cells (HB4xp67 is on the list), 32 cells resized and every net with one driver. Which cells the slew repair took there was not printed. It is not laid out.
