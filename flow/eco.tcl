@@ -304,18 +304,11 @@ dict for {name iterms} $slow_loads {
     puts "ECO: slow net $name has no driver, left alone"
     continue
   }
-  set load_x 0.0
-  set load_y 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] ok px py
-    set load_x [expr {$load_x + $px / double([llength $iterms])}]
-    set load_y [expr {$load_y + $py / double([llength $iterms])}]
-  }
+  lassign [eco_centre $iterms] load_x load_y
   lassign [$driver getAvgXY] ok driver_x driver_y
   set x [expr {($driver_x + $load_x) / 2.0}]
   set y [expr {($driver_y + $load_y) / 2.0}]
-  set dbu [$block getDbUnitsPerMicron]
-  set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  set pins [lmap iterm $iterms {eco_pin $iterm}]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
     -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
     -buffer_name eco_slew_$split_nets -net_name eco_slew_net_$split_nets
