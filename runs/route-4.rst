@@ -53,7 +53,7 @@ Two weaknesses showed. The slow net split looks each pin of the slew report up b
    [ERROR DRT-1231] Pin u_window.red_column\[3\]\[3\]$_DFF_P_/SE does not have access point
    ECO: no access point on u_window.red_column\[3\]\[3\]$_DFF_P_/SE, its neighbourhood is routed again
 
-The first router run stopped after its pin access, 8 minutes in. The second routed for 100 minutes (19,641 markers after its first round, 2,269 after its second) and stopped in its third round on another scan enable pin. Both pins are the SE pins of untouched scan flops, on the scan enable nets, whose wires the stage leaves in place unless a neighbour changed. The third and last run would have ended about 80 minutes later, too late for a sign-off in the same session, so the stage was stopped, and the final stage was taken from the routed database instead (``make finish ECO=0``). The routed repair of this layout is therefore not in the judged layout, and the cause of DRT-1231 on the scan enable pins is open.
+The first router run stopped after its pin access, 8 minutes in. The second routed for 100 minutes (19,641 markers after its first round, 2,269 after its second) and stopped in its third round on another scan enable pin. Both pins are the SE pins of untouched scan flops, on the scan enable nets, whose wires the stage leaves in place unless a neighbour changed. The third and last run would have ended about 80 minutes later, too late for the sign-off run that was to follow, so the stage was stopped, and the final stage was taken from the routed database instead (``make finish ECO=0``). The routed repair of this layout is therefore not in the judged layout, and the cause of DRT-1231 on the scan enable pins is open.
 
 Result
 ------
