@@ -22,9 +22,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # a plain group would also void the bounds on the synchronizers below.
 set_clock_groups -asynchronous -allow_paths -group clk_pix -group clk_fab -group clk_ring
 
-# Shift with the reset synchronizers bypassed and every clock gate open
+# Test mode: scan_mode bypasses the reset synchronizers, so that the tester drives the resets directly. It
+# selects only the reset source, so no register loses a path by it; scripts/check_timed_pins.tcl shows that.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# Scan enable stays free in this mode, so that both the shift paths (to SI) and the capture paths (to D) are
+# timed at the tester's rate, and scan_en itself is timed to every scan flip-flop and clock gate. Held at 1,
+# the timer would disable the clock arcs of the kit's clock gate (ICGx1: CLK to GCLK, "constant SE=1"), and
+# the registers behind the gates would have no timed path, with no warning from check_setup.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
