@@ -24,9 +24,11 @@ REPORTS = $(WORK_HOME)/reports/asap7/cac/$(FLOW_VARIANT)
 STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
 # Stage inputs, beside any files that ORFS_ARGS points to (EXTRA_INPUTS)
+# The flow reads the functional and scan constraints, and the tree's limits from the clock trees on. The
+# shift constraints are sign-off's only, so a change to them reruns no stage.
+FLOW_SDC = flow/constraints/cac_func.sdc flow/constraints/cac_scan.sdc
 SYNTH_INPUTS = flow/config.mk flow/synth_keep.tcl flow/constraints.tcl scripts/strip_macro_power.py \
-	$(wildcard rtl/*.sv views/cac_tsense*) $(EXTRA_INPUTS) \
-	$(filter-out flow/constraints/cac_tree.sdc,$(wildcard flow/constraints/*.sdc))
+	$(wildcard rtl/*.sv views/cac_tsense*) $(EXTRA_INPUTS) $(FLOW_SDC)
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/footprint.tcl flow/sensor.tcl flow/macros.tcl \
 	flow/pins.tcl flow/feedthrough.tcl flow/pdn.tcl flow/bumps.tcl
 GLOBAL_PLACE_INPUTS = flow/global_place.tcl flow/scan_stitch.tcl
@@ -125,7 +127,7 @@ define parasitics
 	fi
 endef
 eco: route
-	$(call stage,eco,flow/eco.tcl flow/check_drivers.tcl signoff/cac.toml signoff/cac.limits.toml $(wildcard flow/constraints/*.sdc),$(STAMPS)/route,$(RESULTS)/5_4_eco.odb, \
+	$(call stage,eco,flow/eco.tcl flow/check_drivers.tcl signoff/cac.toml signoff/cac.limits.toml $(FLOW_SDC) flow/constraints/cac_tree.sdc,$(STAMPS)/route,$(RESULTS)/5_4_eco.odb, \
 		rm -f $(LOGS)/5_4_eco.log $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb; \
 		$(call parasitics,5_route,$(ECO_SPEF),$(LOGS)/5_4_eco_parasitics.log); \
 		ECO_SPEF_DIR=$(abspath $(ECO_SPEF))/parasitics \
@@ -138,7 +140,7 @@ eco: route
 # and writes 6_1_fill.odb from 5_4_eco.odb.
 VT_SPEF = $(WORK_HOME)/vt_parasitics
 vt: eco
-	$(call stage,vt,flow/eco_vt.tcl signoff/cac.toml signoff/cac.limits.toml $(wildcard flow/constraints/*.sdc),$(STAMPS)/eco,$(RESULTS)/6_1_fill.odb, \
+	$(call stage,vt,flow/eco_vt.tcl signoff/cac.toml signoff/cac.limits.toml $(FLOW_SDC) flow/constraints/cac_tree.sdc,$(STAMPS)/eco,$(RESULTS)/6_1_fill.odb, \
 		rm -f $(LOGS)/6_0_vt.log $(RESULTS)/6_1_fill.odb; \
 		$(call parasitics,5_4_eco,$(VT_SPEF),$(LOGS)/6_0_vt_parasitics.log); \
 		VT_SPEF_DIR=$(abspath $(VT_SPEF))/parasitics \

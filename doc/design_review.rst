@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements, by working concrete cases through it. Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. A later review of the plan added the rows marked R, the review of the specification's changes to the plan added the rows marked C, and the review of the redrawn power grid (M8 straps every 5 um, no M7 straps) added the rows marked G. The status of each test is in the README.
+The plan was reviewed before design work against the requirements, by working concrete cases through it. Each row gives the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. A later review of the plan added the rows marked R, the review of the specification's changes to the plan added the rows marked C, and the review of the redrawn power grid (M8 straps every 5 um, no M7 straps) added the rows marked G. A probe of the ``shift`` constraints on the final layout of release 1.0 added the row marked S. The status of each test is in the README.
 
 Every bench run, unit bench and model self-test named here passed on the frozen RTL. The layout rows name the run record whose check passed. A row that no passing test or run covers says open. :doc:`verification` tells you how to run the testbench.
 
@@ -87,13 +87,18 @@ Every bench run, unit bench and model self-test named here passed on the frozen 
    * - B3
      - The locked cell ceiling is three times the estimate.
      - Moderate
-     - None. The sizing parameter ``SMOOTH_WIDTH`` brings the design to about 50,000 cells.
-     - Open: 99,888 cells at synthesis (runs/synth-1 and runs/route-2), about twice the estimate
+     - The specification derives the size of the function as specified (Size): about 101,000 cells at the smallest accepted ``SMOOTH_WIDTH`` of 3, against the requirements' estimate of about 50,000. The locked ceiling of 100,000 cells stays.
+     - Closed against the corrected plan: 101,110 cells at synthesis (runs/synth-2), and sign-off's size check passes (runs/signoff-7). The requirements' estimate of about 50,000 is not met, for the reason given in the specification.
    * - B4
      - The latency budget was miscounted (33 of 64 cycles).
      - Minor
      - The specification keeps a cycle budget of 47 of 64 cycles.
      - Bench run ``test=workload``, ``latency_excess_cycles``
+   * - S1
+     - In ``shift``, holding ``scan_en`` at 1 by case analysis made the timer disable the clock arc (CLK to GCLK) of every clock gate, so the scan data pins of the registers behind the 20 gates had no timing path, the feedthrough flip-flops among them, and ``check_setup`` gave no warning. 2,542 of 15,899 scan data pins were timed in that mode on the final layout of release 1.0.
+     - Serious
+     - ``scan_en`` is left free in ``shift``, so that the shift and capture paths and ``scan_en`` itself are timed at 10 ns. ``scripts/check_timed_pins.tcl`` fails on any flip-flop data pin or macro data pin without a setup path in ``func``, and on any scan data pin without a setup and a hold path in ``shift``.
+     - ``scripts/check_timed_pins.sh`` in ``make signoff`` and in CI (on the placed database); runs/shift-1
    * - R1
      - A read response started while another node's packet arrived next would overwrite or interleave with it, because the ring has no ready signal.
      - Serious

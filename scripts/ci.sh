@@ -72,8 +72,8 @@ mkdir -p build/ci
 rm -f build/ci/*.status
 
 # Start the flow through global placement beside the source checks
-# It is the longest job, so it starts first. Once the database is placed, the flow's own checks
-# and the early sign-off run side by side.
+# It is the longest job, so it starts first. Once the database is placed, the flow's own checks,
+# the early sign-off and the timed register pins check run side by side.
 echo "ci: flow: started"
 (
   start=$(date +%s)
@@ -81,6 +81,7 @@ echo "ci: flow: started"
   status=$?
   echo "$status" > build/ci/place.status
   logged signoff-early early &
+  logged timed-pins scripts/check_timed_pins.sh build/cac/results/asap7/cac/base/3_3_place_gp.odb build/ci/timed_pins 0 &
   if [ "$status" = 0 ]; then
     make flow-ci >> build/ci/flow.log 2>&1
     status=$?
@@ -113,6 +114,7 @@ report signoff-function
 wait "$flow_job"
 report flow
 report signoff-early
+report timed-pins
 
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"

@@ -67,6 +67,9 @@ check feedthrough tests/netlist/run_feedthrough.sh $results/6_final.v
 # Hold the final layout to the floorplan, keep-out, layer and Vt targets
 check layout python3 scripts/check_floorplan.py $results/6_final.odb --final --report build/own/check_layout.txt
 
+# Find register data pins without a timing path in either mode
+check timed-pins scripts/check_timed_pins.sh $results/6_final.odb build/own/timed_pins
+
 # Measure clock slew at every clock tree pin, at each corner and mode
 check clock-slew tclsh scripts/check_clock_slew.tcl -jobs 2 -log_dir build/own/clock_slew
 

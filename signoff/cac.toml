@@ -52,6 +52,13 @@ from = ["rst_fab_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets as synchronous inputs; the shift SDC times rst_pix_n and rst_ring_n against their clocks"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_ring_n"]
+to = ["u_cdc.u_pixel_reset_sync.first", "u_cdc.u_ring_reset_sync.first"]
+modes = ["shift"]
+reason = "scan_mode drives each domain's reset from its port, and cac_cdc carries it into the other domain through a two-stage synchronizer, as in operation"
+
 # Scan enable
 [[crossing]]
 scheme = "static"
