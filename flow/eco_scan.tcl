@@ -150,8 +150,8 @@ if {[info exists ::env(SCAN_TRIAL)]} {
   puts "SCAN: trial ends before routing"
   exit
 }
-tee -file $::env(LOG_DIR)/6_0_scan_route.log \
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_scan_drc.rpt -verbose 1 {*}$route_args
+set route [list detailed_route -output_drc $::env(REPORTS_DIR)/6_0_scan_drc.rpt -verbose 1 {*}$route_args]
+tee -file $::env(LOG_DIR)/6_0_scan_route.log $route
 check_antennas -report_file $::env(REPORTS_DIR)/6_0_scan_antennas.log
 if {![design_is_routed]} {
   error "eco_scan.tcl: nets left unrouted"

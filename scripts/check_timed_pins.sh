@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
 # Timed register pins, both modes
-#
-# usage: scripts/check_timed_pins.sh [ODB [LOG_DIR [TREE]]]
-# TREE is 1 for a database with its clock trees (the default, for the final one) and 0 before them.
 
 set -u
 cd "$(dirname "$0")/.."
+
+# Arguments: [ODB [LOG_DIR [TREE]]], TREE 1 for a database with its clock trees (the final one) and 0 before them
 odb=${1:-build/cac/results/asap7/cac/base/6_final.odb}
 log_dir=${2:-build/own/timed_pins}
 tree=${3:-1}

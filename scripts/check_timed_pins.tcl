@@ -1,18 +1,4 @@
 # Timed register pins check
-#
-# Fails when a register's data pin has no timing path in a mode: in func every register's D pin needs a setup
-# path, and in shift every scan flip-flop's scan data pin (SI) needs a hold path and a setup path. A clock gate
-# whose arcs the timer disables under case analysis leaves its registers untimed without any other warning, which
-# this finds. Path existence does not depend on the corner or the parasitics, so one corner (typical) is read,
-# without parasitics unless TIMED_SPEF names a file.
-#
-# openroad -no_splash -no_init -exit scripts/check_timed_pins.tcl, with the settings in the environment:
-#   TIMED_MODE     func or shift
-#   TIMED_ODB      the database (default: the final one)
-#   TIMED_SPEF     optional parasitics
-#   TIMED_SDC_DIR  folder of cac_MODE.sdc, cac_scan.sdc and cac_tree.sdc (default flow/constraints)
-#   TIMED_TREE     1 when the database has its clock trees (default 1)
-# The last line is "timed_pins: MODE: RESULT PASS ..." or "... RESULT FAIL ...", and the exit status follows it.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 
@@ -38,6 +24,12 @@ proc bump {rows_name clock key} {
   dict set rows $clock $key [expr {[dict get $rows $clock $key] + 1}]
 }
 
+# Judge one mode: every flip-flop D pin and macro data pin needs a setup path in func, every scan flip-flop SI
+# pin a setup and a hold path in shift, and every clock gate enable both in either mode. A clock gate whose arcs
+# the timer disables under case analysis leaves its registers untimed without any other warning. Path existence
+# does not depend on the corner or the parasitics, so the typical corner is read, without parasitics unless
+# TIMED_SPEF names a file. Settings come from TIMED_MODE (func or shift), TIMED_ODB, TIMED_SPEF, TIMED_SDC_DIR
+# and TIMED_TREE (0 before the clock trees), since openroad takes no script arguments.
 proc check {} {
   global root
   set mode [setting TIMED_MODE ""]
@@ -181,6 +173,19 @@ proc check {} {
     }
   }
 
+  # The enable of every clock gate, for setup and hold in both modes
+  set gates 0
+  set gates_timed 0
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    incr gates
+    set pin [get_pins [get_full_name $gate]/ENA]
+    if {[pin_slack $pin max] ne "" && [pin_slack $pin min] ne ""} {
+      incr gates_timed
+    } else {
+      lappend missing "[get_full_name $pin]: no setup or hold path"
+    }
+  }
+
   # Report by clock
   puts [format "%s %-9s %9s %9s %9s %9s %9s" $label clock registers scan judged setup hold]
   set totals {registers 0 scan 0 pins 0 setup 0 hold 0}
@@ -199,7 +204,8 @@ proc check {} {
   if {[llength $missing] > 10} {
     puts "$label   ... and [expr {[llength $missing] - 10}] more"
   }
-  set passed [expr {$judged > 0 && [llength $missing] == 0 && ![dict exists $rows none]}]
+  puts "$label $gates_timed of $gates clock gate enables with setup and hold paths"
+  set passed [expr {$judged > 0 && $gates > 0 && [llength $missing] == 0 && ![dict exists $rows none]}]
   if {[dict exists $rows none]} {
     puts "$label [dict get $rows none registers] registers carry no clock"
   }
