@@ -24,8 +24,8 @@ REPORTS = $(WORK_HOME)/reports/asap7/cac/$(FLOW_VARIANT)
 STAMPS = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 
 # Stage inputs, beside any files that ORFS_ARGS points to (EXTRA_INPUTS)
-# The flow reads the functional and scan constraints, and the tree's limits from the clock trees on. Of
-# the stages, only the scan enable repair reads the shift constraints.
+# The flow reads the functional and scan constraints, and the tree's limits from the clock trees on. The
+# shift constraints are sign-off's only, so a change to them reruns no stage.
 FLOW_SDC = flow/constraints/cac_func.sdc flow/constraints/cac_scan.sdc
 SYNTH_INPUTS = flow/config.mk flow/synth_keep.tcl flow/constraints.tcl scripts/strip_macro_power.py \
 	$(wildcard rtl/*.sv views/cac_tsense*) $(EXTRA_INPUTS) $(FLOW_SDC)
@@ -57,7 +57,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan bumps global-place place cts grt route eco vt scan-hold finish signoff views flow-ci clean
+.PHONY: all synth floorplan bumps global-place place cts grt route eco vt finish signoff views flow-ci clean
 
 all: finish
 
@@ -137,34 +137,21 @@ eco: route
 
 # Threshold swaps on the repaired layout, from sign-off's parasitics of it
 # flow/eco_vt.tcl swaps the cells of each remaining setup miss to SLVT, which keeps every wire,
-# and writes 6_0_vt.odb from 5_4_eco.odb.
+# and writes 6_1_fill.odb from 5_4_eco.odb.
 VT_SPEF = $(WORK_HOME)/vt_parasitics
 vt: eco
-	$(call stage,vt,flow/eco_vt.tcl signoff/cac.toml signoff/cac.limits.toml $(FLOW_SDC) flow/constraints/cac_tree.sdc,$(STAMPS)/eco,$(RESULTS)/6_0_vt.odb, \
-		rm -f $(LOGS)/6_0_vt.log $(RESULTS)/6_0_vt.odb; \
+	$(call stage,vt,flow/eco_vt.tcl signoff/cac.toml signoff/cac.limits.toml $(FLOW_SDC) flow/constraints/cac_tree.sdc,$(STAMPS)/eco,$(RESULTS)/6_1_fill.odb, \
+		rm -f $(LOGS)/6_0_vt.log $(RESULTS)/6_1_fill.odb; \
 		$(call parasitics,5_4_eco,$(VT_SPEF),$(LOGS)/6_0_vt_parasitics.log); \
 		VT_SPEF_DIR=$(abspath $(VT_SPEF))/parasitics \
 			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_vt > /dev/null; \
 		grep "^VT: [abr]" $(LOGS)/6_0_vt.log; \
-		grep -q "^VT: done" $(LOGS)/6_0_vt.log && [ -f $(RESULTS)/6_0_vt.odb ])
-
-# Scan enable hold on the swapped layout, in shift mode, from sign-off's parasitics of it
-# flow/eco_scan.tcl delays scan_en by a chain of buffers at its port until its hold to every scan
-# enable pin has 15 ps at SS and FF, routes the changed nets and writes 6_1_fill.odb.
-SCAN_SPEF = $(WORK_HOME)/scan_parasitics
-scan-hold: vt
-	$(call stage,scan_hold,flow/eco_scan.tcl signoff/cac.toml signoff/cac.limits.toml flow/constraints/cac_shift.sdc flow/constraints/cac_scan.sdc flow/constraints/cac_tree.sdc,$(STAMPS)/vt,$(RESULTS)/6_1_fill.odb, \
-		rm -f $(LOGS)/6_0_scan.log $(RESULTS)/6_1_fill.odb; \
-		$(call parasitics,6_0_vt,$(SCAN_SPEF),$(LOGS)/6_0_scan_parasitics.log); \
-		SCAN_SPEF_DIR=$(abspath $(SCAN_SPEF))/parasitics CAC_SHIFT_SDC=$(CURDIR)/flow/constraints/cac_shift.sdc \
-			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_scan.tcl RUN_LOG_NAME_STEM=6_0_scan > /dev/null; \
-		grep "^SCAN: " $(LOGS)/6_0_scan.log; \
-		grep -q "^SCAN: done" $(LOGS)/6_0_scan.log && [ -f $(RESULTS)/6_1_fill.odb ])
+		grep -q "^VT: done" $(LOGS)/6_0_vt.log && [ -f $(RESULTS)/6_1_fill.odb ])
 
 # Final database, netlist, parasitics and GDS
 ifeq ($(ECO),1)
-finish: scan-hold
-	$(call stage,finish,$(FINISH_INPUTS),$(STAMPS)/scan_hold,$(RESULTS)/6_final.gds, \
+finish: vt
+	$(call stage,finish,$(FINISH_INPUTS),$(STAMPS)/vt,$(RESULTS)/6_final.gds, \
 		$(ORFS) do-6_final.sdc do-6_report do-gds)
 else
 finish: route

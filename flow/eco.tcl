@@ -366,6 +366,32 @@ foreach end $hold_ends {
   incr hold_lifted
 }
 puts "ECO: $hold_strings buffers on $hold_lifted hold endpoints under $hold_target ps"
+
+# Delay scan enable at its port
+# The repairs time scan_en as false, and in shift its earliest input delay of 0 from the mean clock
+# arrival missed hold at the scan enable pins of the registers whose clock arrives latest, by up to
+# 61.8 ps at SS and 44.4 ps at FF (runs/shift-1). The port drives one buffer, which feeds the rest
+# of the enable's buffers, so a chain of BUFx2 between the port and that buffer delays every scan
+# enable pin alike. Six took that hold to +78.5 ps at SS and +22.8 ps at FF on the layout of
+# runs/eco-3 before routing, with 1.8 ns of setup left at SS.
+set scan_enable_delays 6
+set loads {}
+set x_sum 0
+set y_sum 0
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+  lappend loads [eco_pin $iterm]
+  lassign [$iterm getAvgXY] ok x y
+  set x_sum [expr {$x_sum + $x}]
+  set y_sum [expr {$y_sum + $y}]
+}
+set location [list [expr {$x_sum / double([llength $loads]) / $dbu}] [expr {$y_sum / double([llength $loads]) / $dbu - 3.0}]]
+for {set index 0} {$index < $scan_enable_delays} {incr index} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location $location \
+    -buffer_name scan_enable_delay_$index -net_name scan_enable_delay_net_$index
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+  set loads [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+}
+puts "ECO: $scan_enable_delays buffers ahead of the scan_en port's loads, first [get_full_name [get_cells -of_objects $loads]]"
 detailed_placement
 check_placement -verbose
 puts "ECO: [expr {[llength [$block getInsts]] - $cells_before}] cells added"

@@ -1,7 +1,7 @@
 # Threshold swaps on the routed layout
 # Reads the repaired database (5_4_eco) with sign-off's parasitics of it and swaps the data path
 # cells of each setup miss to their SLVT twin, which has the same outline and pins, so no wire
-# changes. Writes 6_0_vt.odb for the scan enable repair (flow/eco_scan.tcl).
+# changes. Writes 6_1_fill.odb for the final stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
@@ -119,5 +119,5 @@ if {![design_is_routed]} {
   error "eco_vt.tcl: nets left unrouted"
 }
 puts "VT: done"
-orfs_write_db $::env(RESULTS_DIR)/6_0_vt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_0_vt.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
