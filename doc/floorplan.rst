@@ -301,6 +301,8 @@ Sign-off's parasitics are used because the flow's own extraction disagreed with 
 
 The whole-block route of the repair moves setup by some tens of picoseconds, so the stage after it, ``flow/eco_vt.tcl`` (``make vt``), reads sign-off's parasitics of the repaired layout and swaps every cell between the startpoint and endpoint of each remaining setup miss to its SLVT twin. The twins have the same outline and pins, so no wire changes and no routing is needed. Swaps on any path that they take under 5 ps of hold are undone. On the repair of runs/eco-3, 119 cells on the 23 missing paths took setup from -30.0 to +2.4 ps at SS in one round, with hold unchanged.
 
+The flow's repairs time ``scan_en`` as false, because the functional constraints would time it at the functional periods. Its hold in ``shift`` is met by a chain of six BUFx2 cells that ``flow/eco.tcl`` puts between the ``scan_en`` port and the one buffer that the port drives, ahead of the block's second route, so that every scan enable pin is delayed alike. On the layout of runs/eco-3 the chain took that hold from -61.3 to +78.5 ps at SS and from -44.7 to +22.8 ps at FF before routing. A stage after ``make vt`` that added the chain and routed only the changed nets did not converge: with every other wire kept, the router's first rounds reported about 595 spacing violations on M1 and M2 across the block and did not reduce them (runs/shift-1).
+
 Scan
 ----
 
