@@ -1,5 +1,7 @@
 # Timing model of the block at one corner
 
+source [file join [file dirname [info script]] views_arcs.tcl]
+
 # Read the routed netlist and its parasitics
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
@@ -9,22 +11,31 @@ link_design cac_top
 read_spef $::env(VIEWS_SPEF_FILE)
 report_parasitic_annotation
 
-# Read the mode's constraints without drivers on the clock ports
+# Read the mode's comparison constraints, without drivers on the clock ports
+# Their input delays start at the clock's edge, which write_timing_model ignores and the setup and
+# hold figures below need.
 read_sdc $::env(VIEWS_SDC)
 
 # Write the model
-# write_timing_model sets aside the port delays, loads and derates, and keeps the data ports' driving cell.
+# write_timing_model sets aside the port delays, loads and derates, and keeps the data ports' driving
+# cell. scripts/views_model.py then puts the block's derated figures below into its arcs.
 write_timing_model -library_name $::env(VIEWS_LIBRARY) $::env(VIEWS_OUT)
 puts "Views: wrote $::env(VIEWS_OUT)"
 
+# Measure the block's setup and hold at the inputs with the derates
+set start [clock seconds]
+set file [open $::env(VIEWS_CHECKS) w]
+write_ports $file block inputs
+close $file
+puts "Views: setup and hold at the inputs in [expr { [clock seconds] - $start }] s"
+
 # Measure the block's latest and earliest clock-to-output at the loads of the output tables
-# write_timing_model derives these tables from the output driver's own table with a lumped load.
-# They miss how the wire to the port and the driver's shielding respond to the load outside, so
-# scripts/views_model.py replaces them with these figures. The loads are added to the pin's
-# capacitance, which the model keeps as the load inside the block.
+# write_timing_model derives these tables from the output driver's own table with a lumped load and
+# without derates. They miss how the wire to the port and the driver's shielding respond to the load
+# outside, so scripts/views_model.py replaces them with these derated figures. The loads are added
+# to the pin's capacitance, which the model keeps as the load inside the block.
 set loads {0 1.44 2.88 5.76 11.52 23.04 46.08}
 set outputs [get_ports -filter "direction == output"]
-unset_timing_derate
 set files [dict create max [open $::env(VIEWS_TABLES) w] min [open $::env(VIEWS_EARLY_TABLES) w]]
 foreach load $loads {
   set start [clock seconds]

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] views_arcs.tcl]
 
 if { $::env(VIEWS_SIDE) == "block" } {
-  # Read the routed netlist with the comparison constraints
+  # Read the routed netlist with the comparison constraints and their derates
   foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
   }
@@ -13,8 +13,9 @@ if { $::env(VIEWS_SIDE) == "block" } {
   read_sdc $::env(VIEWS_SDC)
 } else {
   # Read the model under a wrapper with the port constraints alone
-  # Output delays lose their reference pins, which the model does not have. With an early model
-  # the pair is read as a top reads it, the latest model for max and the early one for min.
+  # Output delays lose their reference pins, which the model does not have. Derates are left out,
+  # as a top leaves them off the model, whose arcs carry the block's own. With an early model the
+  # pair is read as a top reads it, the latest model for max and the early one for min.
   if { [info exists ::env(VIEWS_MODEL_EARLY)] } {
     read_liberty -max $::env(VIEWS_MODEL)
     read_liberty -min $::env(VIEWS_MODEL_EARLY)
@@ -34,10 +35,5 @@ if { $::env(VIEWS_SIDE) == "block" } {
 }
 
 set file [open $::env(VIEWS_OUT) w]
-# Measure the outputs with the SDC's derates too, for scale
-if { $::env(VIEWS_SIDE) == "block" } {
-  write_ports $file derated outputs
-  unset_timing_derate
-}
 write_ports $file $::env(VIEWS_SIDE) {inputs outputs}
 close $file

@@ -83,57 +83,68 @@ for mode in func shift; do
     fail "$mode constraints, see $logs/sdc_$mode.log"
   $python scripts/views_sdc.py "$work/written_$mode.sdc" \
     --header "Mode $mode of cac_top, written by flow/views_sdc.tcl from $sources on $(realpath "$results")/6_final.odb" \
-    --handover "$out/sdc/cac_top_$mode.sdc" --model "$work/model_$mode.sdc" --compare "$work/compare_$mode.sdc"
+    --handover "$out/sdc/cac_top_$mode.sdc" --model "$work/model_$mode.sdc"
 done
 cp flow/constraints/cac_{func,shift,scan,tree}.sdc "$out/sdc/"
 
-# Write the timing models of each corner, each corner in a session of its own
-# With several corners loaded, a model takes the slow corner's clock-to-output.
-# Its clock-to-output tables are then replaced by the block's own latest figures at the same
-# loads, and a copy with the earliest figures is the early model for read_liberty -min.
+# Cut the output nets out of each corner's parasitics, for the clock-to-output tables
 for corner in $corners; do
-  step "writing the func timing models at $corner"
-  model=$out/lib/cac_top_func_${corner,,}.lib
-  early=$out/lib/cac_top_func_${corner,,}_early.lib
   $python scripts/views_model.py spef "$spef/$corner.spef" "$work/outputs_$corner.spef" ||
     fail "output nets at $corner"
-  VIEWS_LIBS="$(corner_libs $corner)" VIEWS_NETLIST=$results/6_final.v VIEWS_SPEF_FILE=$spef/$corner.spef \
-    VIEWS_OUTPUT_SPEF=$work/outputs_$corner.spef VIEWS_SDC=$work/model_func.sdc \
-    VIEWS_LIBRARY=cac_top_func_${corner,,} VIEWS_OUT=$model VIEWS_TABLES=$work/outputs_$corner.tsv \
-    VIEWS_EARLY_TABLES=$work/outputs_early_$corner.tsv \
-    sta -no_splash -threads 3 -exit flow/views_model.tcl > "$logs/model_$corner.log" 2>&1 ||
-    fail "model at $corner, see $logs/model_$corner.log"
-  grep "^Views: " "$logs/model_$corner.log"
-  [ -s "$model" ] || fail "no model at $corner"
-  $python scripts/views_model.py tables "$model" "$work/outputs_$corner.tsv" ||
-    fail "output tables at $corner"
-  $python scripts/views_model.py tables "$model" "$work/outputs_early_$corner.tsv" --early "$early" ||
-    fail "early model at $corner"
 done
-
-# Compare each model with the block's own port timing
 $python scripts/views_compare.py wrapper "$results/6_final.v" "$work/cac_views_top.v"
+
+# Write the timing models of each mode and corner, and compare them with the block
+# Each corner has a session of its own, since with several corners loaded a model takes the slow
+# corner's clock-to-output. The model's session writes it with write_timing_model, which leaves the
+# derates out, and measures the block's derated setup and hold and its latest and earliest
+# clock-to-output at the tables' loads. scripts/views_model.py puts these into a latest model and
+# an early model for read_liberty -min. The block's port timing for the comparison comes from a
+# session of its own, beside the model's.
 compared=0
-for corner in $corners; do
-  step "comparing the model with the block at $corner"
-  VIEWS_SIDE=block VIEWS_LIBS="$(corner_libs $corner)" VIEWS_NETLIST=$results/6_final.v \
-    VIEWS_SPEF_FILE=$spef/$corner.spef VIEWS_SDC=$work/compare_func.sdc VIEWS_OUT=$work/block_$corner.tsv \
-    sta -no_splash -threads 3 -exit flow/views_ports.tcl > "$logs/block_$corner.log" 2>&1 ||
-    fail "block port timing at $corner, see $logs/block_$corner.log"
-  VIEWS_SIDE=model VIEWS_MODEL=$out/lib/cac_top_func_${corner,,}.lib VIEWS_NETLIST=$work/cac_views_top.v \
-    VIEWS_SDC=$work/compare_func.sdc VIEWS_OUT=$work/model_$corner.tsv \
-    sta -no_splash -exit flow/views_ports.tcl > "$logs/model_ports_$corner.log" 2>&1 ||
-    fail "model port timing at $corner, see $logs/model_ports_$corner.log"
-  $python scripts/views_compare.py compare "$work/block_$corner.tsv" "$work/model_$corner.tsv" \
-    --corner $corner --table "$work/compare_$corner.rst" || compared=1
-  step "comparing the model pair with the block at $corner"
-  VIEWS_SIDE=model VIEWS_MODEL=$out/lib/cac_top_func_${corner,,}.lib \
-    VIEWS_MODEL_EARLY=$out/lib/cac_top_func_${corner,,}_early.lib VIEWS_NETLIST=$work/cac_views_top.v \
-    VIEWS_SDC=$work/compare_func.sdc VIEWS_OUT=$work/model_early_$corner.tsv \
-    sta -no_splash -exit flow/views_ports.tcl > "$logs/model_early_ports_$corner.log" 2>&1 ||
-    fail "early model port timing at $corner, see $logs/model_early_ports_$corner.log"
-  $python scripts/views_compare.py compare "$work/block_$corner.tsv" "$work/model_early_$corner.tsv" \
-    --corner $corner --early --table "$work/compare_early_$corner.rst" || compared=1
+for mode in func shift; do
+  for corner in $corners; do
+    step "writing the $mode timing models at $corner and timing the block beside them"
+    name=${mode}_$corner
+    library=cac_top_${mode}_${corner,,}
+    VIEWS_LIBS="$(corner_libs $corner)" VIEWS_NETLIST=$results/6_final.v VIEWS_SPEF_FILE=$spef/$corner.spef \
+      VIEWS_OUTPUT_SPEF=$work/outputs_$corner.spef VIEWS_SDC=$work/model_$mode.sdc \
+      VIEWS_LIBRARY=$library VIEWS_OUT=$work/native_$name.lib VIEWS_CHECKS=$work/checks_$name.tsv \
+      VIEWS_TABLES=$work/outputs_$name.tsv VIEWS_EARLY_TABLES=$work/outputs_early_$name.tsv \
+      sta -no_splash -threads 3 -exit flow/views_model.tcl > "$logs/model_$name.log" 2>&1 &
+    model_pid=$!
+    VIEWS_SIDE=block VIEWS_LIBS="$(corner_libs $corner)" VIEWS_NETLIST=$results/6_final.v \
+      VIEWS_SPEF_FILE=$spef/$corner.spef VIEWS_SDC=$work/model_$mode.sdc VIEWS_OUT=$work/block_$name.tsv \
+      sta -no_splash -threads 3 -exit flow/views_ports.tcl > "$logs/block_$name.log" 2>&1 &
+    block_pid=$!
+    model_status=0
+    wait $model_pid || model_status=$?
+    block_status=0
+    wait $block_pid || block_status=$?
+    [ $model_status -eq 0 ] || fail "$mode model at $corner, see $logs/model_$name.log"
+    [ $block_status -eq 0 ] || fail "$mode block port timing at $corner, see $logs/block_$name.log"
+    grep "^Views: " "$logs/model_$name.log"
+    [ -s "$work/native_$name.lib" ] || fail "no $mode model at $corner"
+    $python scripts/views_model.py tables "$work/native_$name.lib" --checks "$work/checks_$name.tsv" \
+      --latest "$work/outputs_$name.tsv" --earliest "$work/outputs_early_$name.tsv" \
+      --sdc "$work/model_$mode.sdc" --out "$out/lib/$library.lib" --early-out "$out/lib/${library}_early.lib" ||
+      fail "derated $mode models at $corner"
+
+    # Read the latest model alone, then the pair, as a top reads them without derates of its own
+    step "comparing the $mode models with the block at $corner"
+    VIEWS_SIDE=model VIEWS_MODEL=$out/lib/$library.lib VIEWS_NETLIST=$work/cac_views_top.v \
+      VIEWS_SDC=$work/model_$mode.sdc VIEWS_OUT=$work/model_$name.tsv \
+      sta -no_splash -exit flow/views_ports.tcl > "$logs/model_ports_$name.log" 2>&1 ||
+      fail "$mode model port timing at $corner, see $logs/model_ports_$name.log"
+    $python scripts/views_compare.py compare "$work/block_$name.tsv" "$work/model_$name.tsv" \
+      --mode $mode --corner $corner --table "$work/compare_$name.rst" || compared=1
+    VIEWS_SIDE=model VIEWS_MODEL=$out/lib/$library.lib VIEWS_MODEL_EARLY=$out/lib/${library}_early.lib \
+      VIEWS_NETLIST=$work/cac_views_top.v VIEWS_SDC=$work/model_$mode.sdc VIEWS_OUT=$work/model_early_$name.tsv \
+      sta -no_splash -exit flow/views_ports.tcl > "$logs/model_early_ports_$name.log" 2>&1 ||
+      fail "$mode model pair port timing at $corner, see $logs/model_early_ports_$name.log"
+    $python scripts/views_compare.py compare "$work/block_$name.tsv" "$work/model_early_$name.tsv" \
+      --mode $mode --corner $corner --early --table "$work/compare_early_$name.rst" || compared=1
+  done
 done
 
 # Say what the folder holds and where it comes from
@@ -149,16 +160,18 @@ Built by \`\`make views\`\` at commit $commit from $(realpath "$results")/6_fina
 - netlist/cac_top.v: the final netlist without taps, fill and decaps; cac_top_physical.v with
   every cell and the supply connections.
 - lef/cac_top.lef: the abstract, with VDD, VSS and VDD_TS on M9 and M1 to M7 obstructed.
-- lib/cac_top_func_{ss,tt,ff}.lib: timing models of mode func, with the latest clock-to-output
-  measured on the block from 0 to 46 fF outside each output. There is no model of mode shift.
-- lib/cac_top_func_{ss,tt,ff}_early.lib: the same models with the earliest clock-to-output, to be
-  read with read_liberty -min beside the latest model of the corner, which is read with -max.
+- lib/cac_top_{func,shift}_{ss,tt,ff}.lib: timing models of modes func and shift with the
+  block's sign-off derates in their arcs: setup and hold as the derated block has them, and the
+  latest clock-to-output measured on the derated block from 0 to 46 fF outside each output. Read
+  them without derates of your own on cac_top. The shift models hold only with scan_mode at 1.
+- lib/cac_top_{func,shift}_{ss,tt,ff}_early.lib: the same models with the earliest clock-to-output,
+  to be read with read_liberty -min beside the latest model, which is read with -max.
 - sdc/cac_top_{func,shift}.sdc: each mode's constraints as read on this layout; the other SDC
   files are their sources.
 - spef/cac_top_{SS,TT,FF}.spef: sign-off's extraction.
 - sensor/: the sensor's LEF, Liberty and behavioural model.
 - work/compare_*.rst: each model, and each pair read with -max and -min, against the block's own
-  port timing.
+  port timing with its derates.
 EOF
 
 # Check the layout views

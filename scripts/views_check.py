@@ -197,7 +197,8 @@ def check_netlists(views):
 
 def check_models(views, ports):
     wrong = []
-    for name in [f"cac_top_func_{corner}{kind}" for corner in CORNERS for kind in ("", "_early")]:
+    for name in [f"cac_top_{mode}_{corner}{kind}" for mode in ("func", "shift") for corner in CORNERS
+                 for kind in ("", "_early")]:
         path = views / f"lib/{name}.lib"
         if not path.exists():
             wrong.append(f"{path.name} missing")
@@ -222,7 +223,7 @@ def check_models(views, ports):
     sensor = ["cac_tsense.lef", "cac_tsense.sv"] + [f"cac_tsense_{corner}.lib" for corner in CORNERS]
     wrong += [f"sensor/{name} missing" for name in sensor if not (views / "sensor" / name).exists()]
     item("timing views", not wrong, "; ".join(wrong) if wrong else
-         "latest and early models at SS, TT and FF with the LEF's pins, SDC of func and shift, SPEF at SS, TT and FF, sensor views")
+         "latest and early models of func and shift at SS, TT and FF with the LEF's pins, SDC of func and shift, SPEF at SS, TT and FF, sensor views")
 
 
 def main():

@@ -58,31 +58,24 @@ def largest(model, block, kinds):
 
 
 def compare(args):
-    block_side = load(args.block)
-    model_side = load(args.model)
-    for label, side in (("block", block_side), ("model", model_side)):
-        if not side.get(label):
+    block = load(args.block).get("block")
+    model = load(args.model).get("model")
+    for label, side in (("block", block), ("model", model)):
+        if not side:
             sys.exit(f"views_compare: no '{label}' arcs")
-    model = model_side["model"]
-    block = block_side["block"]
-    derated = block_side.get("derated", {})
     held = {**HELD, **EARLIEST} if args.early else HELD
     kinds = list(HELD) + list(EARLIEST)
-    plain = largest(model, block, kinds)
-    against_derated = largest(model, derated, kinds)
+    name = f"{args.mode} {args.corner}"
 
     rows = []
     failures = []
-    for kind in kinds:
-        count, worst, unmatched = plain[kind]
+    for kind, (count, worst, unmatched) in largest(model, block, kinds).items():
         title = HELD.get(kind) or EARLIEST[kind]
         if worst is None:
             failures.append(f"{kind}: no arc on both sides")
-            rows.append([title, "0", "", "", "", "", ""])
+            rows.append([title, "0", "", "", "", ""])
             continue
         difference = model[worst] - block[worst]
-        _, derated_worst, _ = against_derated[kind]
-        derated_difference = "" if derated_worst is None else f"{model[derated_worst] - derated[derated_worst]:+.1f}"
         rows.append([
             title,
             str(count),
@@ -90,7 +83,6 @@ def compare(args):
             f"``{worst[1]}`` {worst[2]}, ``{worst[3]}``",
             f"{model[worst]:.1f}",
             f"{block[worst]:.1f}",
-            derated_difference,
         ])
         if kind in held:
             if abs(difference) > args.tolerance:
@@ -100,21 +92,20 @@ def compare(args):
                 failures.append(f"{kind}: {key[1]} {key[2]} {key[3]} only in the {side}")
             if len(unmatched) > 5:
                 failures.append(f"{kind}: {len(unmatched) - 5} more arcs on one side only")
-        print(f"views_compare: {args.corner}: {title}: {count} arcs, largest difference "
+        print(f"views_compare: {name}: {title}: {count} arcs, largest difference "
               f"{difference:+.1f} ps at {worst[1]} {worst[2]}, {len(unmatched)} on one side only")
 
-    header = ["Arc", "Arcs", "Model - block (ps)", "Port", "Model (ps)", "Block (ps)",
-              "Model - derated block (ps)"]
-    table = [f".. list-table:: {args.corner}", "   :header-rows: 1", ""]
+    header = ["Arc", "Arcs", "Model - block (ps)", "Port", "Model (ps)", "Block (ps)"]
+    table = [f".. list-table:: {name}, against the block with its derates", "   :header-rows: 1", ""]
     for row in [header] + rows:
         table.append(f"   * - {row[0]}")
         table += [f"     - {cell}" for cell in row[1:]]
     Path(args.table).write_text("\n".join(table) + "\n")
 
     for failure in failures:
-        print(f"views_compare: {args.corner}: FAILED: {failure}")
+        print(f"views_compare: {name}: FAILED: {failure}")
     arcs = "setup, hold, latest and earliest" if args.early else "setup, hold and latest"
-    print(f"views_compare: {args.corner}: {'FAILED' if failures else 'passed'} "
+    print(f"views_compare: {name}: {'FAILED' if failures else 'passed'} "
           f"(tolerance {args.tolerance} ps on {arcs} clock to output)")
     return 1 if failures else 0
 
@@ -128,6 +119,7 @@ def main():
     check = commands.add_parser("compare", help="compare the port arcs of one corner")
     check.add_argument("block")
     check.add_argument("model")
+    check.add_argument("--mode", required=True)
     check.add_argument("--corner", required=True)
     check.add_argument("--table", required=True)
     check.add_argument("--tolerance", type=float, default=1.0)

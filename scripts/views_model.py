@@ -1,18 +1,25 @@
 #!/usr/bin/env python3
-# Output tables of a timing model
+# Derated arcs of a timing model
 
 import argparse
 import re
 import sys
 from pathlib import Path
 
+from views_compare import load
+
 INDEX = re.compile(r"\*(\d+)")
 PIN = re.compile(r'^ *pin\("([^"]+)"\) *\{', re.M)
+TIMING = re.compile(r"^ *timing\(\) *\{", re.M)
 TABLE = re.compile(r"^( *)(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\) \{[^}]*\}", re.M)
-NOTE = "/* Clock-to-output tables:"
+SCALAR = re.compile(r'^( *)(rise_constraint|fall_constraint|cell_rise|cell_fall)\(scalar\) \{\s*values\("([-\d.eE+]+)"\);\s*\}',
+                    re.M)
 LIBRARY = re.compile(r"^library \((\w+)\)", re.M)
+DERATE = re.compile(r"^set_timing_derate -(early|late) ([\d.]+)$", re.M)
 TABLES = {"cell_rise": ("rise", 0), "rise_transition": ("rise", 1),
           "cell_fall": ("fall", 0), "fall_transition": ("fall", 1)}
+CHECKS = {"setup_rising": "setup", "hold_rising": "hold"}
+TREES = {"min_clock_tree_path": "early", "max_clock_tree_path": "late"}
 
 
 def fail(message):
@@ -93,29 +100,129 @@ def number_list(values):
     return ", ".join(f"{value:.5f}" for value in values)
 
 
-def tables(args):
-    """Replace each clock-to-output table of the model with the block's own figures."""
-    figures = load_figures(args.figures)
-    kind = "earliest" if args.early else "latest"
-    loads = sorted({load for _, tables in figures.values() for rows in tables.values() for load in rows})
-    text = Path(args.model).read_text()
-    pieces = []
-    done = set()
-    position = 0
-    for match in PIN.finditer(text):
-        start = match.start()
+def groups(text, pattern):
+    """Yield each match of pattern that opens a group, with the end of the group."""
+    for match in pattern.finditer(text):
         depth = 0
         for end in range(match.end() - 1, len(text)):
             depth += {"{": 1, "}": -1}.get(text[end], 0)
             if depth == 0:
                 break
-        pin = text[start:end + 1]
-        name = match.group(1)
+        yield match, end + 1
+
+
+def rewrite_pins(text, rewrite):
+    """Apply rewrite(name, pin text) to every pin group of the model."""
+    pieces = []
+    position = 0
+    for match, end in groups(text, PIN):
+        pieces += [text[position:match.start()], rewrite(match.group(1), text[match.start():end])]
+        position = end
+    pieces.append(text[position:])
+    return "".join(pieces)
+
+
+def rewrite_timing(pin, rewrite):
+    """Apply rewrite(related pin, timing type, group text) to every timing group of a pin."""
+    pieces = []
+    position = 0
+    for match, end in groups(pin, TIMING):
+        group = pin[match.start():end]
+        related = re.search(r'related_pin : "([^"]+)";', group)
+        kind = re.search(r"timing_type : (\w+);", group)
+        group = rewrite(related.group(1) if related else None, kind.group(1) if kind else None, group)
+        pieces += [pin[position:match.start()], group]
+        position = end + 1 if not group and pin[end:end + 1] == "\n" else end
+    pieces.append(pin[position:])
+    return "".join(pieces)
+
+
+def derates(path):
+    """Read the SDC's global early and late derates."""
+    found = {}
+    for kind, value in DERATE.findall(Path(path).read_text()):
+        if kind in found:
+            fail(f"{path}: more than one global {kind} derate")
+        found[kind] = float(value)
+    if set(found) != {"early", "late"}:
+        fail(f"{path}: global derates {found}, expected one early and one late")
+    return found
+
+
+def scalar(match, value):
+    indent = match.group(1)
+    return f'{indent}{match.group(2)}(scalar) {{\n{indent}  values("{value:.5f}");\n{indent}}}'
+
+
+def derate_checks(text, checks, factors):
+    """Put the block's derated setup and hold into the input arcs and scale the clock tree arcs.
+
+    A check that the block leaves out while it has the other check of the same input, edge and
+    clock is dropped. The block drops hold on crossings by the launching clock (set_false_path
+    -hold -from [get_clocks ...]), and write_timing_model launches its inputs from no clock, so it
+    keeps them.
+    """
+    used = set()
+    scaled = []
+    dropped = []
+
+    def pin_rewrite(name, pin):
+        def timing_rewrite(related, kind, group):
+            if kind in TREES:
+                group, count = SCALAR.subn(
+                    lambda match: scalar(match, float(match.group(3)) * factors[TREES[kind]]), group)
+                if count != 2:
+                    fail(f"{name} {kind}: {count} scalar tables, expected 2")
+                scaled.append(name)
+                return group
+            if kind in CHECKS:
+                def value(match):
+                    key = (CHECKS[kind], name, match.group(2).split("_")[0], related)
+                    if key in checks:
+                        used.add(key)
+                        return scalar(match, checks[key])
+                    other = ("hold" if key[0] == "setup" else "setup",) + key[1:]
+                    if other not in checks:
+                        fail(f"{name}: no {key[0]} figure for its {key[2]} edge against {related}")
+                    dropped.append(key)
+                    return ""
+
+                group, count = SCALAR.subn(value, group)
+                if count == 0:
+                    fail(f"{name}: {kind} arc from {related} without scalar constraints")
+                if not SCALAR.search(group):
+                    return ""
+                return re.sub(r"\n\s*\n", "\n", group)
+            if "direction : input;" in pin:
+                fail(f"{name}: {kind} arc from {related}, expected setup_rising or hold_rising")
+            return group
+
+        return rewrite_timing(pin, timing_rewrite)
+
+    text = rewrite_pins(text, pin_rewrite)
+    unused = sorted(set(checks) - used)
+    if not used or unused:
+        fail(f"{len(used)} setup and hold figures used, left over: {unused[:5]}")
+    if not scaled:
+        fail("no clock tree arcs")
+    for key in dropped:
+        print(f"views_model: {key[1]} {key[2]}: {key[0]} against {key[3]} dropped, the block does not check it")
+    print(f"views_model: {len(used)} setup and hold arcs from the block, {len(dropped)} dropped, "
+          f"{len(scaled)} clock tree arcs scaled by {factors['early']:g} and {factors['late']:g}")
+    return text
+
+
+def output_tables(text, figures, kind):
+    """Replace each clock-to-output table of the model with the block's own figures."""
+    loads = sorted({load for _, tables in figures.values() for rows in tables.values() for load in rows})
+    done = set()
+
+    def pin_rewrite(name, pin):
         if not re.search(r"direction : output;", pin):
-            continue
+            return pin
         arcs = re.findall(r'related_pin : "([^"]+)";\s*timing_type : (\w+);', pin)
         if not arcs:
-            continue
+            return pin
         if len(arcs) != 1 or arcs[0][1] != "rising_edge":
             fail(f"{name}: arcs {arcs}, expected one rising_edge arc")
         if name not in figures:
@@ -143,46 +250,58 @@ def tables(args):
         pin, count = TABLE.subn(rewrite, pin)
         if count != 4:
             fail(f"{name}: {count} output tables, expected 4")
-        pieces += [text[position:start], pin]
-        position = end + 1
         done.add(name)
-    pieces.append(text[position:])
+        return pin
+
+    text = rewrite_pins(text, pin_rewrite)
     unused = sorted(set(figures) - done)
     if not done or unused:
         fail(f"{len(done)} output arcs rewritten, figures left for {unused[:5]}")
-    text = "".join(pieces)
-    if text.startswith(NOTE):
-        text = text.split("\n", 1)[1]
-    out = args.model
-    note = (f"{NOTE} the block's own timing at each load, "
-            "written by scripts/views_model.py */\n")
-
-    # Write the early model under a library name of its own
-    # A top reads it with read_liberty -min beside the latest model of the same cell.
-    if args.early:
-        out = args.early
-        text, count = LIBRARY.subn(lambda match: f"library ({match.group(1)}_early)", text)
-        if count != 1:
-            fail(f"{args.model}: {count} library names, expected 1")
-        note = (f"{NOTE} the block's own earliest timing at each load, for "
-                "read_liberty -min, written by scripts/views_model.py */\n")
-    Path(out).write_text(note + text)
-    print(f"views_model: {len(done)} {kind} clock-to-output arcs of {out} from the block at "
+    print(f"views_model: {len(done)} {kind} clock-to-output arcs from the block at "
           f"{len(loads)} loads, {loads[0]:g} to {loads[-1]:g} fF outside")
+    return text
+
+
+def tables(args):
+    """Write the latest and the early model from the native one and the block's derated figures."""
+    factors = derates(args.sdc)
+    checks = load(args.checks).get("block", {})
+    if not checks:
+        fail(f"{args.checks}: no setup and hold figures")
+    if any(key[0] not in CHECKS.values() for key in checks):
+        fail(f"{args.checks}: figures other than setup and hold")
+    text = derate_checks(Path(args.model).read_text(), checks, factors)
+    note = ("/* The block's timing with its sign-off derates, taken from the block by "
+            "scripts/views_model.py: setup and hold, {} clock-to-output at each load, and the clock "
+            "tree arcs scaled by the global derates */\n")
+
+    # Write the latest model, then the early one under a library name of its own
+    # A top reads the early model with read_liberty -min beside the latest model of the same cell.
+    latest = output_tables(text, load_figures(args.latest), "latest")
+    Path(args.out).write_text(note.format("latest") + latest)
+    early = output_tables(text, load_figures(args.earliest), "earliest")
+    early, count = LIBRARY.subn(lambda match: f"library ({match.group(1)}_early)", early)
+    if count != 1:
+        fail(f"{args.model}: {count} library names, expected 1")
+    Path(args.early_out).write_text(note.format("earliest") + early)
+    print(f"views_model: wrote {args.out} and {args.early_out}")
     return 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Output tables of a timing model")
+    parser = argparse.ArgumentParser(description="Derated arcs of a timing model")
     commands = parser.add_subparsers(dest="command", required=True)
     nets = commands.add_parser("spef", help="SPEF of the output ports' nets")
     nets.add_argument("spef")
     nets.add_argument("out")
-    rewrite = commands.add_parser("tables", help="clock-to-output tables from the block's figures")
-    rewrite.add_argument("model")
-    rewrite.add_argument("figures")
-    rewrite.add_argument("--early", metavar="OUT",
-                         help="write an early model to OUT from the earliest figures, leaving the model as it is")
+    rewrite = commands.add_parser("tables", help="latest and early model with the block's derated figures")
+    rewrite.add_argument("model", help="model from write_timing_model")
+    rewrite.add_argument("--checks", required=True, help="setup and hold at the inputs")
+    rewrite.add_argument("--latest", required=True, help="latest clock-to-output at each load")
+    rewrite.add_argument("--earliest", required=True, help="earliest clock-to-output at each load")
+    rewrite.add_argument("--sdc", required=True, help="constraints with the global derates")
+    rewrite.add_argument("--out", required=True)
+    rewrite.add_argument("--early-out", required=True)
     args = parser.parse_args()
     return spef(args) if args.command == "spef" else tables(args)
 

@@ -18,7 +18,7 @@ fail() {
 # Check the inputs
 command -v sta > /dev/null || fail "no sta on the path"
 for corner in $corners; do
-  for file in "$views/lib/cac_top_func_${corner,,}.lib" "$views/work/model_$corner.tsv" "$views/work/block_$corner.tsv"; do
+  for file in "$views/lib/cac_top_func_${corner,,}.lib" "$views/work/model_func_$corner.tsv" "$views/work/block_func_$corner.tsv"; do
     [ -s "$file" ] || fail "missing $file"
   done
   ls $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib* > /dev/null 2>&1 || fail "no INVBUF library at $corner in $lib_dir"
@@ -82,8 +82,8 @@ for corner in $corners; do
   status=0
   VIEWS_TOP_CORNER=$corner VIEWS_TOP_MODEL=$views/lib/cac_top_func_${corner,,}.lib \
     VIEWS_TOP_BUFFER_LIB=$(ls $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_*.lib* | head -1) \
-    VIEWS_TOP_NETLIST=$netlist VIEWS_TOP_MODEL_PORTS=$views/work/model_$corner.tsv \
-    VIEWS_TOP_BLOCK_PORTS=$views/work/block_$corner.tsv VIEWS_TOP_OFFSETS="$offsets" \
+    VIEWS_TOP_NETLIST=$netlist VIEWS_TOP_MODEL_PORTS=$views/work/model_func_$corner.tsv \
+    VIEWS_TOP_BLOCK_PORTS=$views/work/block_func_$corner.tsv VIEWS_TOP_OFFSETS="$offsets" \
     VIEWS_TOP_CLOCK=$clock sta -no_splash -threads 3 -exit flow/views_top.tcl > "$log" 2>&1 || status=$?
   grep "^views_top: " "$log" || true
   if [ $status -ne 0 ] || ! grep -q "^views_top: $corner: passed$" "$log"; then
