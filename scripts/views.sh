@@ -22,6 +22,25 @@ fail() {
   exit 1
 }
 
+# Start a tool session in the background with its log in logs/, two at the most
+declare -A sessions
+start() {
+  local name=$1
+  shift
+  "$@" > "$logs/$name.log" 2>&1 &
+  sessions[$name]=$!
+}
+
+# Wait for the sessions, then fail if any of them failed
+finish() {
+  local name failed=""
+  for name in "${!sessions[@]}"; do
+    wait "${sessions[$name]}" || failed="$failed $logs/$name.log"
+  done
+  sessions=()
+  [ -z "$failed" ] || fail "see$failed"
+}
+
 # Liberty files of one corner, standard cells in the three flavours, SRAMs and sensor
 corner_libs() {
   local corner=$1 vt group
@@ -73,16 +92,17 @@ grep "^Views: " "$logs/layout.log"
 mv "$work/cac_top.lef" "$out/lef/"
 mv "$work/cac_top_physical.v" "$out/netlist/"
 
-# Write the constraints of each mode on the layout at TT
+# Write the constraints of each mode on the layout at TT, the two sessions side by side
 for mode in func shift; do
   step "writing the $mode constraints"
-  sources="flow/constraints/cac_$mode.sdc flow/constraints/cac_scan.sdc flow/constraints/cac_tree.sdc"
   VIEWS_LIBS="$(corner_libs TT)" VIEWS_ODB=$results/6_final.odb VIEWS_SPEF_FILE=$spef/TT.spef \
-    VIEWS_SDC_FILES="$sources" VIEWS_OUT=$work/written_$mode.sdc \
-    openroad -no_splash -no_init -threads 3 -exit flow/views_sdc.tcl > "$logs/sdc_$mode.log" 2>&1 ||
-    fail "$mode constraints, see $logs/sdc_$mode.log"
+    VIEWS_SDC_FILES="flow/constraints/cac_$mode.sdc flow/constraints/cac_scan.sdc flow/constraints/cac_tree.sdc" \
+    VIEWS_OUT=$work/written_$mode.sdc start sdc_$mode openroad -no_splash -no_init -threads 3 -exit flow/views_sdc.tcl
+done
+finish
+for mode in func shift; do
   $python scripts/views_sdc.py "$work/written_$mode.sdc" \
-    --header "Mode $mode of cac_top, written by flow/views_sdc.tcl from $sources on $(realpath "$results")/6_final.odb" \
+    --header "Mode $mode of cac_top, written by flow/views_sdc.tcl from cac_$mode.sdc, cac_scan.sdc and cac_tree.sdc on $(realpath "$results")/6_final.odb" \
     --handover "$out/sdc/cac_top_$mode.sdc" --model "$work/model_$mode.sdc"
 done
 cp flow/constraints/cac_{func,shift,scan,tree}.sdc "$out/sdc/"
@@ -94,35 +114,25 @@ for corner in $corners; do
 done
 $python scripts/views_compare.py wrapper "$results/6_final.v" "$work/cac_views_top.v"
 
-# Write the timing models of each mode and corner, and compare them with the block
+# Write the timing models of one mode and compare them with the block, corner by corner
 # Each corner has a session of its own, since with several corners loaded a model takes the slow
 # corner's clock-to-output. The model's session writes it with write_timing_model, which leaves the
 # derates out, and measures the block's derated setup and hold and its latest and earliest
 # clock-to-output at the tables' loads. scripts/views_model.py puts these into a latest model and
 # an early model for read_liberty -min. The block's port timing for the comparison comes from a
-# session of its own, beside the model's.
-compared=0
-for mode in func shift; do
+# session of its own. The status is 2 where a model differs from the block.
+mode_models() {
+  local mode=$1 corner name library differs=0
   for corner in $corners; do
-    step "writing the $mode timing models at $corner and timing the block beside them"
+    step "writing the $mode timing models at $corner"
     name=${mode}_$corner
     library=cac_top_${mode}_${corner,,}
     VIEWS_LIBS="$(corner_libs $corner)" VIEWS_NETLIST=$results/6_final.v VIEWS_SPEF_FILE=$spef/$corner.spef \
       VIEWS_OUTPUT_SPEF=$work/outputs_$corner.spef VIEWS_SDC=$work/model_$mode.sdc \
       VIEWS_LIBRARY=$library VIEWS_OUT=$work/native_$name.lib VIEWS_CHECKS=$work/checks_$name.tsv \
       VIEWS_TABLES=$work/outputs_$name.tsv VIEWS_EARLY_TABLES=$work/outputs_early_$name.tsv \
-      sta -no_splash -threads 3 -exit flow/views_model.tcl > "$logs/model_$name.log" 2>&1 &
-    model_pid=$!
-    VIEWS_SIDE=block VIEWS_LIBS="$(corner_libs $corner)" VIEWS_NETLIST=$results/6_final.v \
-      VIEWS_SPEF_FILE=$spef/$corner.spef VIEWS_SDC=$work/model_$mode.sdc VIEWS_OUT=$work/block_$name.tsv \
-      sta -no_splash -threads 3 -exit flow/views_ports.tcl > "$logs/block_$name.log" 2>&1 &
-    block_pid=$!
-    model_status=0
-    wait $model_pid || model_status=$?
-    block_status=0
-    wait $block_pid || block_status=$?
-    [ $model_status -eq 0 ] || fail "$mode model at $corner, see $logs/model_$name.log"
-    [ $block_status -eq 0 ] || fail "$mode block port timing at $corner, see $logs/block_$name.log"
+      sta -no_splash -threads 3 -exit flow/views_model.tcl > "$logs/model_$name.log" 2>&1 ||
+      fail "$mode model at $corner, see $logs/model_$name.log"
     grep "^Views: " "$logs/model_$name.log"
     [ -s "$work/native_$name.lib" ] || fail "no $mode model at $corner"
     $python scripts/views_model.py tables "$work/native_$name.lib" --checks "$work/checks_$name.tsv" \
@@ -130,22 +140,42 @@ for mode in func shift; do
       --sdc "$work/model_$mode.sdc" --out "$out/lib/$library.lib" --early-out "$out/lib/${library}_early.lib" ||
       fail "derated $mode models at $corner"
 
-    # Read the latest model alone, then the pair, as a top reads them without derates of its own
+    # Time the block's ports, then read the latest model alone and the pair as a top reads them
     step "comparing the $mode models with the block at $corner"
+    VIEWS_SIDE=block VIEWS_LIBS="$(corner_libs $corner)" VIEWS_NETLIST=$results/6_final.v \
+      VIEWS_SPEF_FILE=$spef/$corner.spef VIEWS_SDC=$work/model_$mode.sdc VIEWS_OUT=$work/block_$name.tsv \
+      sta -no_splash -threads 3 -exit flow/views_ports.tcl > "$logs/block_$name.log" 2>&1 ||
+      fail "$mode block port timing at $corner, see $logs/block_$name.log"
     VIEWS_SIDE=model VIEWS_MODEL=$out/lib/$library.lib VIEWS_NETLIST=$work/cac_views_top.v \
       VIEWS_SDC=$work/model_$mode.sdc VIEWS_OUT=$work/model_$name.tsv \
       sta -no_splash -exit flow/views_ports.tcl > "$logs/model_ports_$name.log" 2>&1 ||
       fail "$mode model port timing at $corner, see $logs/model_ports_$name.log"
     $python scripts/views_compare.py compare "$work/block_$name.tsv" "$work/model_$name.tsv" \
-      --mode $mode --corner $corner --table "$work/compare_$name.rst" || compared=1
+      --mode $mode --corner $corner --table "$work/compare_$name.rst" || differs=2
     VIEWS_SIDE=model VIEWS_MODEL=$out/lib/$library.lib VIEWS_MODEL_EARLY=$out/lib/${library}_early.lib \
       VIEWS_NETLIST=$work/cac_views_top.v VIEWS_SDC=$work/model_$mode.sdc VIEWS_OUT=$work/model_early_$name.tsv \
       sta -no_splash -exit flow/views_ports.tcl > "$logs/model_early_ports_$name.log" 2>&1 ||
       fail "$mode model pair port timing at $corner, see $logs/model_early_ports_$name.log"
     $python scripts/views_compare.py compare "$work/block_$name.tsv" "$work/model_early_$name.tsv" \
-      --mode $mode --corner $corner --early --table "$work/compare_early_$name.rst" || compared=1
+      --mode $mode --corner $corner --early --table "$work/compare_early_$name.rst" || differs=2
   done
+  return $differs
+}
+
+# Write the models of the two modes side by side
+for mode in func shift; do
+  step "writing and comparing the $mode timing models, see $logs/models_$mode.log"
+  start models_$mode mode_models $mode
 done
+compared=0
+for mode in func shift; do
+  status=0
+  wait "${sessions[models_$mode]}" || status=$?
+  cat "$logs/models_$mode.log"
+  [ $status -eq 0 ] || [ $status -eq 2 ] || fail "$mode timing models, see $logs/models_$mode.log"
+  [ $status -eq 0 ] || compared=1
+done
+sessions=()
 
 # Say what the folder holds and where it comes from
 cat > "$out/README.rst" <<EOF
