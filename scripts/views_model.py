@@ -157,8 +157,8 @@ def scalar(match, value):
 def derate_checks(text, checks, factors):
     """Put the block's derated setup and hold into the input arcs and scale the clock tree arcs.
 
-    A check that the block leaves out while it has the other check of the same input, edge and
-    clock is dropped. The block drops hold on crossings by the launching clock (set_false_path
+    A hold check that the block leaves out while it has the setup check of the same input, edge
+    and clock is dropped. The block drops hold on crossings by the launching clock (set_false_path
     -hold -from [get_clocks ...]), and write_timing_model launches its inputs from no clock, so it
     keeps them.
     """
@@ -181,8 +181,7 @@ def derate_checks(text, checks, factors):
                     if key in checks:
                         used.add(key)
                         return scalar(match, checks[key])
-                    other = ("hold" if key[0] == "setup" else "setup",) + key[1:]
-                    if other not in checks:
+                    if key[0] != "hold" or ("setup",) + key[1:] not in checks:
                         fail(f"{name}: no {key[0]} figure for its {key[2]} edge against {related}")
                     dropped.append(key)
                     return ""
