@@ -22,25 +22,6 @@ fail() {
   exit 1
 }
 
-# Start a tool session in the background with its log in logs/, two at the most
-declare -A sessions
-start() {
-  local name=$1
-  shift
-  "$@" > "$logs/$name.log" 2>&1 &
-  sessions[$name]=$!
-}
-
-# Wait for the sessions, then fail if any of them failed
-finish() {
-  local name failed=""
-  for name in "${!sessions[@]}"; do
-    wait "${sessions[$name]}" || failed="$failed $logs/$name.log"
-  done
-  sessions=()
-  [ -z "$failed" ] || fail "see$failed"
-}
-
 # Liberty files of one corner, standard cells in the three flavours, SRAMs and sensor
 corner_libs() {
   local corner=$1 vt group
@@ -92,17 +73,17 @@ grep "^Views: " "$logs/layout.log"
 mv "$work/cac_top.lef" "$out/lef/"
 mv "$work/cac_top_physical.v" "$out/netlist/"
 
-# Write the constraints of each mode on the layout at TT, the two sessions side by side
+# Write the constraints of each mode on the layout at TT
+# The sessions run one after the other, since each takes about 2 GB to read the database.
 for mode in func shift; do
   step "writing the $mode constraints"
+  sources="flow/constraints/cac_$mode.sdc flow/constraints/cac_scan.sdc flow/constraints/cac_tree.sdc"
   VIEWS_LIBS="$(corner_libs TT)" VIEWS_ODB=$results/6_final.odb VIEWS_SPEF_FILE=$spef/TT.spef \
-    VIEWS_SDC_FILES="flow/constraints/cac_$mode.sdc flow/constraints/cac_scan.sdc flow/constraints/cac_tree.sdc" \
-    VIEWS_OUT=$work/written_$mode.sdc start sdc_$mode openroad -no_splash -no_init -threads 3 -exit flow/views_sdc.tcl
-done
-finish
-for mode in func shift; do
+    VIEWS_SDC_FILES="$sources" VIEWS_OUT=$work/written_$mode.sdc \
+    openroad -no_splash -no_init -threads 3 -exit flow/views_sdc.tcl > "$logs/sdc_$mode.log" 2>&1 ||
+    fail "$mode constraints, see $logs/sdc_$mode.log"
   $python scripts/views_sdc.py "$work/written_$mode.sdc" \
-    --header "Mode $mode of cac_top, written by flow/views_sdc.tcl from cac_$mode.sdc, cac_scan.sdc and cac_tree.sdc on $(realpath "$results")/6_final.odb" \
+    --header "Mode $mode of cac_top, written by flow/views_sdc.tcl from $sources on $(realpath "$results")/6_final.odb" \
     --handover "$out/sdc/cac_top_$mode.sdc" --model "$work/model_$mode.sdc"
 done
 cp flow/constraints/cac_{func,shift,scan,tree}.sdc "$out/sdc/"
@@ -162,20 +143,21 @@ mode_models() {
   return $differs
 }
 
-# Write the models of the two modes side by side
+# Write the models of the two modes side by side, about 3 GB together
+declare -A models
 for mode in func shift; do
   step "writing and comparing the $mode timing models, see $logs/models_$mode.log"
-  start models_$mode mode_models $mode
+  mode_models $mode > "$logs/models_$mode.log" 2>&1 &
+  models[$mode]=$!
 done
 compared=0
 for mode in func shift; do
   status=0
-  wait "${sessions[models_$mode]}" || status=$?
+  wait "${models[$mode]}" || status=$?
   cat "$logs/models_$mode.log"
   [ $status -eq 0 ] || [ $status -eq 2 ] || fail "$mode timing models, see $logs/models_$mode.log"
   [ $status -eq 0 ] || compared=1
 done
-sessions=()
 
 # Say what the folder holds and where it comes from
 cat > "$out/README.rst" <<EOF
