@@ -111,30 +111,31 @@ def groups(text, pattern):
         yield match, end + 1
 
 
-def rewrite_pins(text, rewrite):
-    """Apply rewrite(name, pin text) to every pin group of the model."""
+def rewrite_groups(text, pattern, rewrite):
+    """Apply rewrite(match, group text) to every group that pattern opens; an empty result drops it."""
     pieces = []
     position = 0
-    for match, end in groups(text, PIN):
-        pieces += [text[position:match.start()], rewrite(match.group(1), text[match.start():end])]
-        position = end
+    for match, end in groups(text, pattern):
+        group = rewrite(match, text[match.start():end])
+        pieces += [text[position:match.start()], group]
+        position = end + 1 if not group and text[end:end + 1] == "\n" else end
     pieces.append(text[position:])
     return "".join(pieces)
 
 
+def rewrite_pins(text, rewrite):
+    """Apply rewrite(name, pin text) to every pin group of the model."""
+    return rewrite_groups(text, PIN, lambda match, pin: rewrite(match.group(1), pin))
+
+
 def rewrite_timing(pin, rewrite):
     """Apply rewrite(related pin, timing type, group text) to every timing group of a pin."""
-    pieces = []
-    position = 0
-    for match, end in groups(pin, TIMING):
-        group = pin[match.start():end]
+    def timing(match, group):
         related = re.search(r'related_pin : "([^"]+)";', group)
         kind = re.search(r"timing_type : (\w+);", group)
-        group = rewrite(related.group(1) if related else None, kind.group(1) if kind else None, group)
-        pieces += [pin[position:match.start()], group]
-        position = end + 1 if not group and pin[end:end + 1] == "\n" else end
-    pieces.append(pin[position:])
-    return "".join(pieces)
+        return rewrite(related.group(1) if related else None, kind.group(1) if kind else None, group)
+
+    return rewrite_groups(pin, TIMING, timing)
 
 
 def derates(path):
