@@ -433,17 +433,64 @@ Hand-off views
 - the GDS,
 - the netlist with and without physical cells,
 - an abstract LEF with the supply pins on M9,
-- Liberty timing models at SS, TT and FF in ``func``, a latest and an early model at each corner,
+- Liberty timing models of ``func`` and ``shift`` at SS, TT and FF, a latest and an early model for each mode and corner,
 - SPEF for each corner and SDC for each mode,
 - the sensor's LEF, Liberty and simulation model.
 
-runs/views-1 records how they were built for the layout of runs/route-2 and how they compare with that layout. For the final layout every view was built and checked (runs/signoff-7). The models' setup and hold at the inputs are within 0.0 ps of the block's, and their latest and earliest clock-to-output, read as a pair, within 0.2 ps at every corner. Read both models of a corner, the latest model for max and the early model for min:
+runs/views-1 records how they were first built and compared. For the final layout every view was built and checked (runs/signoff-7), and runs/views-2 added the ``shift`` models and the sign-off derates to the models of that layout.
+
+Timing models
+^^^^^^^^^^^^^
+
+The models carry the block's own sign-off timing, derates included. Read both models of a mode and corner, the latest model for max and the early model for min:
 
 .. code-block:: tcl
 
    read_liberty -max cac_top_func_ss.lib
    read_liberty -min cac_top_func_ss_early.lib
 
-The early model is the latest model with the block's earliest clock-to-output in its output tables. Its setup and hold arcs are the same. Read as a pair, their earliest clock-to-output is within 0.2 ps of the block's at every corner on the final layout (runs/signoff-7). The latest model alone reads the earliest arrival at the block's outputs up to 21.9 ps late at SS (16.4 ps at TT, 12.1 ps at FF), and your hold checks on paths from the block would be optimistic by as much. Neither model carries derates, so derate their arcs in your own constraints.
+The early model is the latest model with the block's earliest clock-to-output in its output tables. Its setup and hold arcs are the same. The latest model alone reads the earliest arrival at the block's outputs up to 97.3 ps late in ``func`` at SS (71.3 ps at TT, 55.4 ps at FF), and your hold checks on paths from the block would be optimistic by as much.
 
-A top of two abutted instances has read the SS and FF models of route 3 with ``clk_fab`` propagated to their clock pins (runs/views-1, Top-level reading of the route 3 views). That reading has not been repeated with the models of route 4, whose fabric clock insertion is about half that of route 3. Propagate the clock to the models' pins, because with an ideal clock OpenSTA takes each model's clock tree off its arcs, and it read the links between the models of route 3 110 ps optimistic at SS.
+Sign-off derates every cell and net delay of the block by 5% (0.95 early, 1.05 late) and the cells of the SRAMs and the sensor by 10%. OpenSTA's ``write_timing_model`` sets derates aside while it writes a model, so ``make views`` replaces the arcs that it writes with the derated block's own figures: the setup and hold of every input for each edge and clock, the latest and earliest clock-to-output at seven loads from 0 to 46.08 fF outside each output, and the clock tree arcs (``max_clock_tree_path`` and ``min_clock_tree_path``) scaled by 1.05 and 0.95. Read as a pair and without derates of your own on them, the models match the block timed with sign-off's derates as follows (runs/views-2, largest difference of model less block).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Latest clock-to-output
+     - Earliest clock-to-output
+   * - ``func``
+     - SS, TT, FF
+     - 0.0 ps (1,330 arcs)
+     - 0.0 ps (1,324 arcs)
+     - +0.13, +0.16, +0.15 ps (1,284 arcs)
+     - +0.12, +0.14, +0.14 ps
+   * - ``shift``
+     - SS, TT, FF
+     - 0.0 ps (1,340 arcs)
+     - 0.0 ps (1,336 arcs)
+     - +0.13, +0.16, +0.15 ps (1,316 arcs)
+     - +0.12, +0.14, +0.14 ps
+
+Do not derate the models a second time. A global ``set_timing_derate`` in your constraints also derates the models' clock-to-output arcs, though not their setup and hold, which are checks. On the ``func`` pair at SS it made the latest clock-to-output up to 40.3 ps later and the earliest up to 35.6 ps earlier than the block's (runs/views-2). After your global derates, set the models' cells back to 1.0:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */cac_top]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */cac_top]
+
+Your own derates then apply to your cells, your wires and your clock tree up to the block's clock pins, and the models' arcs carry the block's. Each input's setup and hold arcs include the delay of the ``BUFx4_ASAP7_75t_R`` that drives every data input in the block's constraints (1.5 to 28.3 ps at SS on the fabric inputs of route 3, runs/views-1). Your own driver's delay into the pin comes on top, which is pessimistic for setup and optimistic for hold by that much. The arcs through an SRAM are estimates (see Estimates).
+
+Propagate the clock to the models' pins. With an ideal clock OpenSTA takes each model's clock tree off its arcs, and it read the links between the models of route 3 110 ps optimistic at SS (runs/views-1, Top-level reading of the route 3 views). A top of two abutted instances, read with the derated ``func`` models of the final layout and ``clk_fab`` propagated, meets the fabric links with the east instance clocked from 186.2 ps early to 154.3 ps late against the west instance at SS, and from 67.3 ps early to 75.2 ps late at FF (runs/views-2).
+
+Shift timing
+^^^^^^^^^^^^
+
+The ``shift`` models time the block as sign-off does in ``shift``: every clock at 10 ns, ``scan_mode`` at 1 and ``scan_en`` free, so that each arc is the worse of the shift paths (to the scan inputs of the flip-flops) and the capture paths (to their data inputs). Hold ``scan_mode`` at 1 in your ``shift`` constraints, because the models have no arc on it and hold only with it at 1. Leave ``scan_en`` free, as the block's constraints do, so that its own arcs are checked.
+
+``scan_en`` has setup and hold arcs against all three clocks, because it reaches the scan flip-flops and clock gates of every domain. Against ``clk_pix`` its hold is 566.2 ps at SS, 433.7 ps at TT and 354.2 ps at FF (runs/views-2). The ``shift`` budget of the port table counts its minimum of 0 from the mean clock arrival, which sign-off put at 558.9 ps for ``clk_pix`` at SS (runs/signoff-7). At SS that minimum falls 7.3 ps short of the arc before any hold uncertainty, so time ``scan_en`` against the models' arcs and not against the budget, and delay it at the top where the arc is not met.
+
+In ``shift`` the resets are synchronous inputs, and ``rst_pix_n`` and ``rst_ring_n`` each also reach the other domain's reset synchronizer. The block bounds those two crossings within 10 ns and checks no hold on them. The models carry them as setup arcs (``rst_pix_n`` against ``clk_ring``, ``rst_ring_n`` against ``clk_pix``) and have no hold arc for them. If you time the clocks as asynchronous to each other, as the block does, these arcs are not checked.

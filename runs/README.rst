@@ -240,3 +240,12 @@ Each row is one run of the flow that decided something. Figures are from the run
      - 0
      - 0
      - 16,777
+   * - :doc:`views-2`
+     - 51fcac8
+     - hand-over views: ``func`` and ``shift`` models with sign-off's derates, within 0.16 ps of the derated block
+     -
+     -
+     -
+     -
+     -
+     -
