@@ -249,3 +249,12 @@ Each row is one run of the flow that decided something. Figures are from the run
      -
      -
      -
+   * - :doc:`shift-1`
+     - 595aaab, 568ff6b
+     - sign-off timing of the 1.0 layout with ``scan_en`` free in ``shift``
+     - +2.4
+     - 0
+     - -61.8 (``shift`` at SS, ``scan_en``)
+     - 0
+     -
+     -

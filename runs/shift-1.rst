@@ -71,6 +71,8 @@ The fix in the constraints
 
 The port budgets count from the same registers as before. At every corner and in both modes, the reference pins that ``at_mean_arrival`` picked are the same as in release 1.0 (for example ``u_smooth/bottom_total_5[3]$_DFF_P_/CLK`` for ``clk_pix`` at SS), since the clock tree traversal already reached the gated registers with the gates disabled. The crossings' bounds are unchanged (one period in each mode).
 
+The stages' hashes used to cover every constraint file, so that a change to the shift constraints reran the flow from synthesis although no stage reads them. Since commit 568ff6b each stage hashes the constraint files that it reads: synthesis the functional and scan constraints, the routed repair and the swaps those and the tree's limits (the Makefile says so beside ``FLOW_SDC``).
+
 The 1.0 layout judged with the new constraints
 ----------------------------------------------
 
