@@ -115,15 +115,18 @@ ECO ?= 1
 ECO_SPEF = $(WORK_HOME)/eco_parasitics
 
 # Sign-off's extraction of a stage's database, kept with the database's hash and reused while
-# that matches: $(1) stage, $(2) folder, $(3) log
+# that matches: $(1) stage, $(2) folder, $(3) log. The folder is emptied first, since sign-off
+# refuses a folder that holds a file it did not write, and the stage stops when the extraction fails.
 define parasitics
 	db_hash=$$(sha256sum $(RESULTS)/$(1).odb | cut -c1-16); \
 	if [ "$$(cat $(2)/db_hash 2>/dev/null)" = "$$db_hash" ] && grep -q "^PASS  parasitics" $(3) 2>/dev/null; then \
 		echo "parasitics of $(1).odb $$db_hash reused"; \
 	else \
+		rm -rf $(2); \
 		signoff run signoff/cac.toml --only parasitics -D stage=$(1) --out $(2) > $(3) 2>&1; \
 		tail -3 $(3); \
-		grep -q "^PASS  parasitics" $(3) && echo $$db_hash > $(2)/db_hash; \
+		grep -q "^PASS  parasitics" $(3) || exit 1; \
+		echo $$db_hash > $(2)/db_hash; \
 	fi
 endef
 eco: route
