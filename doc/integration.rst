@@ -3,7 +3,7 @@ Integration
 
 Mainmast-CAC (``cac_top``) is a hard block that you place four times on the chip, once for each UHD quadrant. Each instance is one flat ASAP7 layout with signal routing on M2 to M7, power on M8 and M9, and its supply pins on M9 under a bump array of its own. It runs three asynchronous clocks, carries the memory fabric's 585-bit feedthrough from its west edge to its east edge in two ``clk_fab`` cycles, and holds a thermal and supply sensor on a supply of its own, ``VDD_TS``. Ports and protocols are defined in :doc:`interface`, and :doc:`floorplan` derives the sizes used here.
 
-The block is signed off (release 1.0, commit fd91334). This page describes route 4 (runs/route-4), the frozen RTL taken to GDS with the flow of commit f1d6e10, with the routed repair of ``make eco`` and the SLVT swaps of ``make vt`` (runs/eco-3, commits 39aa89d and 8f03fcc). Its sign-off (runs/signoff-7) passed every check. Outline, pins, bumps, supply pins, straps, scan chains and the sensor's keep-out are measured on the routed database of route 4. ``make eco`` and ``make vt`` change only standard cells and signal and clock wires, and they keep the order of the scan flip-flops, so these figures also hold for the final layout. The clock insertion delays come from the clock tree step of route 4 (runs/cts-4). The drop, the power, the port skew, the slack and the netlist checks come from the sign-off of the final layout (runs/signoff-7). Each figure below names the run that it comes from.
+Release 1.0 of the block is signed off (commit 7197f02), and release 1.1 passed sign-off in a working build but has not yet been built and judged from a clean checkout. This page describes the layout of release 1.1: route 4 (runs/route-4), the frozen RTL taken to GDS with the flow of commit f1d6e10, with the routed repair of ``make eco`` (which since commit 6c5f4d3 also delays ``scan_en`` at its port) and the SLVT swaps of ``make vt``. Its sign-off (runs/signoff-8) passed every check, with every register timed in ``shift``. Outline, pins, bumps, supply pins, straps, scan chains and the sensor's keep-out are measured on the routed database of route 4. ``make eco`` and ``make vt`` change only standard cells and signal and clock wires, and they keep the order of the scan flip-flops, so these figures also hold for the final layout. The clock insertion delays come from the clock tree step of route 4 (runs/cts-4). The port skew, the slack and the netlist checks come from the sign-off of the final layout (runs/signoff-8). The drop and the power are quoted from runs/signoff-7, and runs/signoff-8 gives the same drop on each net and the same total power to the digits given here. Each figure below names the run that it comes from.
 
 Outline and orientation
 -----------------------
@@ -195,7 +195,7 @@ The three clocks are asynchronous to each other. The insertion delays are the me
 
 ``clk_fab`` enters only on the west edge and clocks the two feedthrough columns at the west and east edges. Its top is built by hand (:doc:`floorplan`, Clock tree). A buffer beside the port drives a trunk east through the SRAM channels, with a repeater at most 65 um apart and seven stages to a hub at the east column, and a string of seven buffers at the west column gives that column the same number of stages (runs/cts-4). Its insertion delay is about half that of route 3, whose tree builder put the root in the middle of the block and clocked the west column through a trunk there and back (975.4 to 986.0 ps, runs/cts-3).
 
-Sign-off holds every register on a port path within 5% of the period of its clock's mean arrival, which is 42.1 ps for ``clk_pix`` and 50 ps for ``clk_fab``. On the final layout every clock keeps within its limit at every corner: ``clk_pix`` 16.4 ps at SS, 9.6 ps at TT and 6.3 ps at FF, ``clk_fab`` 18.1 ps at SS, with sign-off's mean arrivals at SS of 558.9 ps for ``clk_pix``, 454.7 ps for ``clk_fab`` and 269.8 ps for ``clk_ring`` (runs/signoff-7). The routed repair put one delay buffer in front of the early pixel input registers of ``u_input``, which stood 47.2 ps early before it (runs/signoff-4). The project's clock slew check reads 52.7 ps at SS against 60 ps (runs/signoff-7).
+Sign-off holds every register on a port path within 5% of the period of its clock's mean arrival, which is 42.1 ps for ``clk_pix`` and 50 ps for ``clk_fab``. On the final layout every clock keeps within its limit at every corner: ``clk_pix`` 15.6 ps at SS, 9.1 ps at TT and 5.9 ps at FF, ``clk_fab`` 18.2 ps at SS, with sign-off's mean arrivals at SS of 558.8 ps for ``clk_pix``, 454.6 ps for ``clk_fab`` and 269.4 ps for ``clk_ring`` (runs/signoff-8). The routed repair put one delay buffer in front of the early pixel input registers of ``u_input``, which stood 47.2 ps early before it (runs/signoff-4). The project's clock slew check reads 54.0 ps at SS against 60 ps (runs/signoff-8).
 
 The port budgets below count from the mean clock arrival at the block's registers, so you must treat the insertion delay as part of your own clock tree. For the fabric the input and output budgets of 500 ps add up to the whole 1,000 ps period, which leaves only the uncertainty that each side holds back. Where the capturing side of a link is clocked later than the launching side by d, d comes out of the 8 ps of hold uncertainty, and where it is clocked earlier, d comes out of the 30 ps of setup uncertainty. Words run east and credits west, so every link carries paths both ways and the hold figure binds in both directions. Keep the mean ``clk_fab`` arrival at the fabric registers of the west neighbour and of the east neighbour each within 8 ps of this block's, which puts the two neighbours within 16 ps of each other. This holds for neighbours with the same budgets as this block.
 
@@ -237,7 +237,7 @@ An input budget is the time that the top may take from its clock edge to the blo
      - asynchronous, to the synchronizer within one period, no hold check
      - 0 / 4.5 ns
 
-On the final layout sign-off meets setup at every corner, by 2.4 ps at SS, 186.7 ps at TT and 250.0 ps at FF, and every path to an output port meets setup with at least 258.8 ps at SS. Hold is met at every corner in both modes, by 3.1 ps at FF, 15.9 ps at TT and 35.8 ps at SS (runs/signoff-7). Without the routed repair setup missed by 35.4 ps at SS and hold by 19.4 ps at FF (runs/signoff-4).
+On the final layout sign-off meets setup at every corner, by 3.1 ps at SS, 188.3 ps at TT and 248.9 ps at FF. Every path to an output port met setup with at least 258.8 ps at SS on the layout of release 1.0 (runs/signoff-7). Hold is met at every corner in both modes, by 3.0 ps at FF, 15.8 ps at TT and 35.6 ps at SS (runs/signoff-8). Without the routed repair setup missed by 35.4 ps at SS and hold by 19.4 ps at FF (runs/signoff-4).
 
 In ``shift`` mode ``scan_mode`` bypasses the reset synchronizers, so the tester drives the resets as synchronous inputs. Sign-off times their hold in ``shift`` against the clock's mean arrival. From the clock tree on, the flow holds each reset path to a minimum delay of 100 ps from the port to the first stage of its synchronizer, free of clock latency (runs/route-4), and the routed repair leaves the reset paths alone (:doc:`floorplan`, Routing). The sign-off record of route 4 does not single out the reset paths among its hold misses.
 
@@ -437,7 +437,7 @@ Hand-off views
 - SPEF for each corner and SDC for each mode,
 - the sensor's LEF, Liberty and simulation model.
 
-runs/views-1 records how they were first built and compared. For the final layout every view was built and checked (runs/signoff-7), and runs/views-2 added the ``shift`` models and the sign-off derates to the models of that layout.
+runs/views-1 records how they were first built and compared. runs/views-2 added the ``shift`` models and the sign-off derates on the layout of release 1.0, and for the final layout every view was built and checked (runs/signoff-8).
 
 Timing models
 ^^^^^^^^^^^^^
@@ -491,6 +491,6 @@ Shift timing
 
 The ``shift`` models time the block as sign-off does in ``shift``: every clock at 10 ns, ``scan_mode`` at 1 and ``scan_en`` free, so that each arc is the worse of the shift paths (to the scan inputs of the flip-flops) and the capture paths (to their data inputs). Hold ``scan_mode`` at 1 in your ``shift`` constraints, because the models have no arc on it and hold only with it at 1. Leave ``scan_en`` free, as the block's constraints do, so that its own arcs are checked.
 
-``scan_en`` has setup and hold arcs against all three clocks, because it reaches the scan flip-flops and clock gates of every domain. Against ``clk_pix`` its hold is 566.2 ps at SS, 433.7 ps at TT and 354.2 ps at FF (runs/views-2). The ``shift`` budget of the port table counts its minimum of 0 from the mean clock arrival, which sign-off put at 558.9 ps for ``clk_pix`` at SS (runs/signoff-7). At SS that minimum falls 7.3 ps short of the arc before any hold uncertainty, so time ``scan_en`` against the models' arcs and not against the budget, and delay it at the top where the arc is not met.
+``scan_en`` has setup and hold arcs against all three clocks, because it reaches the scan flip-flops and clock gates of every domain. A chain of six buffers at its port delays it inside the block, so that against ``clk_pix`` its hold is 412.3 ps at SS, 329.8 ps at TT and 280.5 ps at FF (runs/signoff-8), below the mean clock arrival of 558.8 ps at SS from which the ``shift`` budget's minimum of 0 counts. Before the chain the arc was 566.2 ps at SS and the block missed that hold by up to 61.8 ps (runs/shift-1). Time ``scan_en`` against the models' arcs all the same.
 
 In ``shift`` the resets are synchronous inputs, and ``rst_pix_n`` and ``rst_ring_n`` each also reach the other domain's reset synchronizer. The block bounds those two crossings within 10 ns and checks no hold on them. The models carry them as setup arcs (``rst_pix_n`` against ``clk_ring``, ``rst_ring_n`` against ``clk_pix``) and have no hold arc for them. If you time the clocks as asynchronous to each other, as the block does, these arcs are not checked.

@@ -258,3 +258,12 @@ Each row is one run of the flow that decided something. Figures are from the run
      - 0
      -
      -
+   * - :doc:`signoff-8`
+     - 040f853
+     - sign-off with ``--record`` (working build)
+     - +3.1
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 16,777

@@ -115,4 +115,4 @@ The stage locked every other cell while the six were legalized, and routed only 
 
 The wire length moved by 15 um from the 1.0 layout, so the kept wires stayed. The router's stand-alone check (``drt::check_drc``) on the 1.0 layout without fill, which its own routing had ended with no violation, reports 1,254 items of other kinds (834 end-of-line keep-outs, 207 metal spacings on M2 to M5, and others), so the router's checks of a layout that it did not route in the same run are not comparable with its own count. The cause of the 595 was not traced further.
 
-The chain now goes into the routed repair (``flow/eco.tcl``, commit 6c5f4d3), which routes the whole block from its guides anyway. Six BUFx2 go between the port and its one buffer after the hold repair, so the flow keeps a single whole-block route. The count is the trial's, since the repair times ``scan_en`` as false in its functional constraints. Sign-off judges the result in every mode.
+The chain now goes into the routed repair (``flow/eco.tcl``, commit 6c5f4d3), which routes the whole block from its guides anyway. Six BUFx2 go between the port and its one buffer after the hold repair, so the flow keeps a single whole-block route. The count is the trial's, since the repair times ``scan_en`` as false in its functional constraints. Sign-off judges the result in every mode. On the layout that the repair then routed, sign-off met hold in ``shift`` at every corner (+3.0 ps at FF, on the functional line-buffer path that binds ``func`` too), no path from ``scan_en`` is among the worst hold paths, and setup in ``shift`` has 1,763.2 ps at SS (:doc:`signoff-8`).

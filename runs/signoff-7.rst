@@ -69,7 +69,7 @@ Views
 
 The hand-over views were built from this layout in 2,263 s. Each latest model matches the block within 0.2 ps in setup, hold and latest clock-to-output at every corner, and each pair of latest and early models matches the earliest clock-to-output within 0.2 ps (the latest model alone is 21.9, 16.4 and 12.1 ps late at SS, TT and FF). The abstract's pins match the interface document, and the GDS, netlist and timing file checks passed.
 
-This is the end-to-end ``make signoff`` of a clean checkout that a release needs, and its verdict is SIGNOFF PASS. Release 1.0 is commit fd91334.
+This is the end-to-end ``make signoff`` of a clean checkout that a release needs, and its verdict is SIGNOFF PASS. Release 1.0 is commit fd91334. At commit fd91334, however, ``runs/signoff.csv`` still held the figures of :doc:`signoff-6`, which this run wrote into the working copy with ``--record``. The first commit that carries this run's figures is 7197f02, which differs from fd91334 only in runs/ and documents, and the project's README names it as release 1.0.
 
 Release bars
 ------------
