@@ -126,6 +126,17 @@ On the final netlist of route 2 (runs/route-2) it passed in 29 s:
    result: fab_out_data held the last word through 265 cycles without a valid word
    bench: all 585 feedthrough bits exactly 2 clk_fab cycles
 
+Timed register pins
+-------------------
+
+The scan flush and the netlist simulations run without delays, so they say nothing of the timing of the scan paths. ``scripts/check_timed_pins.sh`` holds the constraints to cover every register instead. It reads a database in OpenROAD with the typical corner's Liberty, once for each mode, and fails on any flip-flop D pin or SRAM or sensor data pin without a setup path in ``func``, on any scan flip-flop SI pin without a setup and a hold path in ``shift``, and on any clock gate enable without both in either mode. ``make signoff`` runs it on the final database, and CI on the placed one:
+
+.. code-block:: text
+
+   scripts/check_timed_pins.sh build/cac/results/asap7/cac/base/6_final.odb
+
+A clock gate whose clock arc the timer disables under case analysis leaves the registers behind it without a timed path and without any warning from ``check_setup``. That hid most of the ``shift`` paths of release 1.0 (runs/shift-1).
+
 Faults seen by the new checks
 -----------------------------
 
@@ -144,6 +155,9 @@ Each new check was seen to fail once on a bad input. The RTL faults were planted
    * - Feedthrough on the netlist
      - Testbench expecting 3 cycles
      - all 585 bits reported at 2 cycles, FAIL
+   * - Timed register pins (``scripts/check_timed_pins.sh``)
+     - The shift constraints of release 1.0, with ``scan_en`` held at 1, on the final layout of release 1.0
+     - ``RESULT FAIL judged=15899 missing=13357`` in ``shift``, FAIL. With ``scan_en`` free it passes (runs/shift-1)
    * - Driver check of the routed repair (``flow/check_drivers.tcl``)
      - The repaired database of runs/eco-1, in which 27 slow nets were split with their driver behind the new buffer
      - ``the repair left 54 nets without exactly one driver`` (27 without a driver, 27 with two), FAIL. On the routed database of route 4 it passes with none
