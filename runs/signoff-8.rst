@@ -74,3 +74,15 @@ Notes from the sign-off command
 - The DRC deck ran on 230 of the die's 1,148 windows. 82,296 markers lie in rules that stock blocks break too and are not judged.
 - Paths that touch the SRAMs or the sensor are estimates, since their timing views are typical only, and so are the power and the drop of those macros.
 - ``--record`` wrote the figures to ``runs/signoff.csv``. This run was not made from a clean checkout with an empty build folder, so it does not release 1.1.
+
+Release bars
+------------
+
+After the figures were committed (commit 7850cc3), ``signoff run signoff/cac.toml --release`` with its own output folder, on the same build, applied the release bars and compared the figures with that commit's ``runs/signoff.csv`` (2,259 s for its longest check):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cac: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This does not replace the plain ``make signoff`` from a clean checkout with an empty build folder that release 1.1 still needs.
