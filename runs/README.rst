@@ -267,3 +267,12 @@ Each row is one run of the flow that decided something. Figures are from the run
      - 0
      - 0
      - 16,777
+   * - :doc:`signoff-9`
+     - d8c4a72
+     - sign-off (clean checkout, empty build folder, every stage run)
+     - +3.1
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 16,777
