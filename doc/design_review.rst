@@ -98,7 +98,7 @@ Every bench run, unit bench and model self-test named here passed on the frozen 
      - In ``shift``, holding ``scan_en`` at 1 by case analysis made the timer disable the clock arc (CLK to GCLK) of every clock gate, so the scan data pins of the registers behind the 20 gates had no timing path, the feedthrough flip-flops among them, and ``check_setup`` gave no warning. 2,542 of 15,899 scan data pins were timed in that mode on the final layout of release 1.0.
      - Serious
      - ``scan_en`` is left free in ``shift``, so that the shift and capture paths and ``scan_en`` itself are timed at 10 ns. ``scripts/check_timed_pins.tcl`` fails on any flip-flop data pin or macro data pin without a setup path in ``func``, and on any scan data pin without a setup and a hold path in ``shift``.
-     - ``scripts/check_timed_pins.sh`` in ``make signoff`` and in CI (on the placed database); runs/shift-1
+     - ``scripts/check_timed_pins.sh`` in ``make signoff`` and in CI (on the placed database); runs/shift-1; release 1.1 passes it and sign-off with every register timed (runs/signoff-9)
    * - R1
      - A read response started while another node's packet arrived next would overwrite or interleave with it, because the ring has no ready signal.
      - Serious

@@ -3,7 +3,7 @@ Integration
 
 Mainmast-CAC (``cac_top``) is a hard block that you place four times on the chip, once for each UHD quadrant. Each instance is one flat ASAP7 layout with signal routing on M2 to M7, power on M8 and M9, and its supply pins on M9 under a bump array of its own. It runs three asynchronous clocks, carries the memory fabric's 585-bit feedthrough from its west edge to its east edge in two ``clk_fab`` cycles, and holds a thermal and supply sensor on a supply of its own, ``VDD_TS``. Ports and protocols are defined in :doc:`interface`, and :doc:`floorplan` derives the sizes used here.
 
-Release 1.0 of the block is signed off (commit 7197f02), and release 1.1 passed sign-off in a working build but has not yet been built and judged from a clean checkout. This page describes the layout of release 1.1: route 4 (runs/route-4), the frozen RTL taken to GDS with the flow of commit f1d6e10, with the routed repair of ``make eco`` (which since commit 6c5f4d3 also delays ``scan_en`` at its port) and the SLVT swaps of ``make vt``. Its sign-off (runs/signoff-8) passed every check, with every register timed in ``shift``. Outline, pins, bumps, supply pins, straps, scan chains and the sensor's keep-out are measured on the routed database of route 4. ``make eco`` and ``make vt`` change only standard cells and signal and clock wires, and they keep the order of the scan flip-flops, so these figures also hold for the final layout. The clock insertion delays come from the clock tree step of route 4 (runs/cts-4). The port skew, the slack and the netlist checks come from the sign-off of the final layout (runs/signoff-8). The drop and the power are quoted from runs/signoff-7, and runs/signoff-8 gives the same drop on each net and the same total power to the digits given here. Each figure below names the run that it comes from.
+Release 1.1 of the block is signed off (commit d8c4a72; release 1.0 is commit 7197f02). Built from a clean checkout with an empty build folder, it gave the same figures as the working build of runs/signoff-8 (runs/signoff-9). This page describes the layout of release 1.1: route 4 (runs/route-4), the frozen RTL taken to GDS with the flow of commit f1d6e10, with the routed repair of ``make eco`` (which since commit 6c5f4d3 also delays ``scan_en`` at its port) and the SLVT swaps of ``make vt``. Its sign-off (runs/signoff-8) passed every check, with every register timed in ``shift``. Outline, pins, bumps, supply pins, straps, scan chains and the sensor's keep-out are measured on the routed database of route 4. ``make eco`` and ``make vt`` change only standard cells and signal and clock wires, and they keep the order of the scan flip-flops, so these figures also hold for the final layout. The clock insertion delays come from the clock tree step of route 4 (runs/cts-4). The port skew, the slack and the netlist checks come from the sign-off of the final layout (runs/signoff-8). The drop and the power are quoted from runs/signoff-7, and runs/signoff-8 gives the same drop on each net and the same total power to the digits given here. Each figure below names the run that it comes from.
 
 Outline and orientation
 -----------------------

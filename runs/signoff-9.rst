@@ -9,7 +9,7 @@ Sign-off 9: release 1.1, built and judged from a clean checkout
    signoff: failed checks: none
    8 passed, 0 failed
 
-The ``record`` check compared this run's figures with the commit's ``runs/signoff.csv`` and passed, 19 of 19. ``lock`` was not applicable because the clone has no locked limits beside it to compare (``there is no ../shared/lock``, in the command's words), as in CI. Every figure in the sign-off report equals that of :doc:`signoff-8`, the RTL simulation's run time aside (18.2 s against 25.7 s).
+The ``record`` check compared this run's figures with the commit's ``runs/signoff.csv`` and passed, 19 of 19. ``lock`` was not applicable because the clone has no locked limits beside it to compare, as in CI. Every figure in the sign-off report equals that of :doc:`signoff-8`, the RTL simulation's run time aside (18.2 s against 25.7 s).
 
 Stage times
 -----------
@@ -66,3 +66,15 @@ Notes from the sign-off command
 
 - The DRC deck ran on 230 of the die's 1,148 windows. 82,296 markers lie in 16 rules that stock blocks break too and are not judged.
 - Paths that touch the SRAMs or the sensor are estimates, since their timing views are typical only, and so are the power and the drop of those macros.
+
+Release bars
+------------
+
+After the run, ``signoff run signoff/cac.toml --release`` with its own output folder, in the same clone and on the same build, applied the release bars, under which nothing may be open, and compared the figures with the commit's ``runs/signoff.csv`` (2,497 s for its longest check):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cac: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock was again not applicable in the clone, which has no locked limits beside it; in the working checkout, where they are, the release bars passed with the lock compared (30 passed, :doc:`signoff-8`). The run took 2,520 s. Release 1.1 is commit d8c4a72.
