@@ -222,3 +222,6 @@ bench:
 # Checks that CI runs on every landing
 ci:
 	scripts/ci.sh
+
+# Metal-only ECO (flow/eco_metal.mk)
+include flow/eco_metal.mk
