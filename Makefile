@@ -102,9 +102,13 @@ grt: cts
 		$(ORFS) do-5_1_grt)
 
 # Detailed routing and filler cells
+# The spare groups' tie nets take names apart from their tie cells in the routed database, which
+# every later stage and sign-off read (scripts/spares_tie_nets.py).
 route: grt
-	$(call stage,route,,$(STAMPS)/grt,$(RESULTS)/5_route.odb, \
-		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,route,scripts/spares_tie_nets.py,$(STAMPS)/grt,$(RESULTS)/5_route.odb, \
+		$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		openroad -python -exit scripts/spares_tie_nets.py $(RESULTS)/5_route.odb $(RESULTS)/5_route.odb \
+			> $(LOGS)/5_route_tie_nets.log 2>&1 && grep "^spares: " $(LOGS)/5_route_tie_nets.log)
 
 # Repair on the routed layout, from sign-off's parasitics of it
 # Sign-off extracts the routed database (5_route) for each corner; flow/eco.tcl repairs slew,

@@ -264,3 +264,13 @@ Every bench run, unit bench and model self-test named here passed on the frozen 
      - Serious for a metal-only ECO
      - Open: the cause is not yet traced. A metal-only ECO must be judged by sign-off's routing, drc and lvs checks, not by the router's count.
      - Open
+   * - E5
+     - Each spare group's tie nets had the names of their tie cells (``spare_g040_tie1``). OpenSTA reads a SPEF node ``spare_g040_tie1:47`` of such a net as pin ``47`` of the cell, drops it and leaves the net partly annotated, so sign-off's ``parasitics`` failed all 306 tie nets of the routed layout with spares.
+     - Serious
+     - The route stage renames the tie nets ``spare_g<group>_low0`` and ``_low1`` in the routed database (``scripts/spares_tie_nets.py``), ahead of every later stage and sign-off. Run on the routed layout of runs/spares-1, the script gave the database that the routed repair then read, and its extraction passed.
+     - Sign-off ``parasitics`` (runs/spares-1)
+   * - E6
+     - odb's shape iterators (``dbWirePathItr``, ``dbWire::getShape``) leave out the patch rectangles of regular wiring, 202,933 of them in the routed layout with spares, and the Python decoder cannot read a patch's offsets. A metal-only ECO that held the other nets' wires from those iterators alone would hide every patch from the router.
+     - Serious for a metal-only ECO
+     - ``scripts/eco_def.py`` reads the patches from a DEF of the same database. ``scripts/eco_hold.py`` adds them to the held wires, and ``scripts/eco_splice.py`` copies them into the changed nets and fails unless each net's copy has the routed net's shapes and patch count.
+     - ``make eco-metal`` (runs/eco-metal-1)

@@ -494,3 +494,18 @@ The ``shift`` models time the block as sign-off does in ``shift``: every clock a
 ``scan_en`` has setup and hold arcs against all three clocks, because it reaches the scan flip-flops and clock gates of every domain. A chain of six buffers at its port delays it inside the block, so that against ``clk_pix`` its hold is 412.3 ps at SS, 329.8 ps at TT and 280.5 ps at FF (runs/signoff-8), below the mean clock arrival of 558.8 ps at SS from which the ``shift`` budget's minimum of 0 counts. Before the chain the arc was 566.2 ps at SS and the block missed that hold by up to 61.8 ps (runs/shift-1). Time ``scan_en`` against the models' arcs all the same.
 
 In ``shift`` the resets are synchronous inputs, and ``rst_pix_n`` and ``rst_ring_n`` each also reach the other domain's reset synchronizer. The block bounds those two crossings within 10 ns and checks no hold on them. The models carry them as setup arcs (``rst_pix_n`` against ``clk_ring``, ``rst_ring_n`` against ``clk_pix``) and have no hold arc for them. If you time the clocks as asynchronous to each other, as the block does, these arcs are not checked.
+
+Metal-only ECO
+--------------
+
+The layout holds 153 groups of spare cells (doc/floorplan.rst, Spare cells). Each group has two inverters, two buffers, two NAND2, two NOR2, an AOI21, an OAI21, an AOI22, an XOR2, an XNOR2, a scan flip-flop (``SDFHx1``) and a clock gate, with every input tied to one of the group's two tie-low cells and every output open. A functional fix after tape-out rewires these spares with new metal and via masks only, so the base layers of the four instances on the chip stay as they are. ``tests/cases/eco_trial`` is a worked example, a fix in the pixel domain and one in the ring client (runs/eco-metal-1).
+
+Procedure
+^^^^^^^^^
+
+1. Change the RTL and its bench, keep the change as a patch beside the released RTL (``rtl.patch``, ``tb.patch``), and run the benches on the patched copy (``tests/cases/eco_trial/run.sh``).
+2. Resynthesize the patched RTL with ``make eco-synth``. The netlist is the reference of sign-off's ``equiv`` check, and it shows which registers and gates the change needs.
+3. Write the gate-level patch in the commands of ``flow/eco_patch.tcl``. ``eco_take`` takes the nearest unused spare of a kind and frees its inputs from the tie, ``eco_wire``, ``eco_drive`` and ``eco_tie`` connect pins, and ``eco_source``, ``eco_sink`` and ``eco_expect_root`` find and check existing nets. Reach every existing net through a pin of a named register or synthesized gate, never by its name, because the routed repair adds buffers and names their nets afresh. The trial's patch is ``tests/cases/eco_trial/eco.tcl``.
+4. Simulate the patched netlist (``tests/cases/eco_trial/apply.tcl`` writes it, ``run.sh netlist`` runs the trial's own bench on it and ``bench_netlist.sh`` the top-level bench).
+5. Run ``make eco-metal PATCH=path/to/patch.tcl``. The stage reads the release's final database, applies the patch, fails if a cell was added or removed, and unroutes every net whose pins changed. It writes a scratch DEF in which every other net is a special net with its wires, vias and patches as special wiring (``scripts/eco_hold.py``), so the router can neither rip them up nor route them again. It routes the changed nets alone in that scratch layout on M2 to ``ECO_TOP_LAYER`` (M4 unless you set it) and copies their new wires into the patched database (``scripts/eco_splice.py``), which fails unless each copy has the shapes and patches of the routed net. The final report, the GDS and the spare check, with the used spares listed, follow in the flow variant ``eco_trial`` (``ECO_VARIANT``). The log names every mask that the old or new wires of the changed nets draw on.
+6. Set the ``layers`` of ``[frozen]`` in ``signoff/cac_eco.toml`` to the masks that the log names as held, and run ``signoff run signoff/cac_eco.toml``. The configuration starts from the release's final database and keeps ports, placement, base layers, clock tree (the taken spare flip-flops excepted), pins, pin order and outline. ``equiv`` compares the layout with the resynthesized patched RTL and ``rtl`` with the patched RTL, and every other check runs as for the release.
