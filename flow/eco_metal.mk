@@ -40,9 +40,11 @@ eco-synth: eco-design | $(ECO_MACRO_VIEWS)
 # only, routes the changed nets again with every other wire held, and writes 6_final.odb,
 # 6_final.gds and 6_final.sdc to the results of $(ECO_VARIANT), which signoff/cac_eco.toml judges.
 # It never builds the release layout, and reruns when the patch, its scripts or that layout change.
-# ECO_TOP_LAYER is the highest layer that the new wires may use.
+# ECO_TOP_LAYER is the highest layer that the new wires may use, and ECO_ROUTE_ROUNDS the last
+# round of the router.
 PATCH ?= tests/cases/eco_trial/eco.tcl
-ECO_TOP_LAYER ?= M4
+ECO_TOP_LAYER ?= M6
+ECO_ROUTE_ROUNDS ?= 12
 ECO_START = $(WORK_HOME)/results/asap7/cac/base/6_final.odb
 ECO_RESULTS = $(WORK_HOME)/results/asap7/cac/$(ECO_VARIANT)
 ECO_LOGS = $(WORK_HOME)/logs/asap7/cac/$(ECO_VARIANT)
@@ -58,7 +60,7 @@ ECO_INPUTS = flow/eco_metal.tcl flow/eco_patch.tcl flow/eco_metal_route.tcl flow
 eco-metal:
 	@[ -f $(ECO_START) ] || { echo "eco-metal: no release layout $(ECO_START)"; exit 1; }
 	@mkdir -p $(ECO_STAMPS) $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	@hash=$$( { echo "$(ECO_VARIANT) $(ECO_TOP_LAYER)"; sha256sum $(ECO_START) $(sort $(ECO_INPUTS)); } | sha256sum | cut -c1-16); \
+	@hash=$$( { echo "$(ECO_VARIANT) $(ECO_TOP_LAYER) $(ECO_ROUTE_ROUNDS)"; sha256sum $(ECO_START) $(sort $(ECO_INPUTS)); } | sha256sum | cut -c1-16); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$hash" = "$$(cat $(ECO_STAMPS)/eco_metal 2>/dev/null)" ]; then \
 		echo "eco-metal: inputs unchanged ($$hash)"; \
 	else \
@@ -73,7 +75,7 @@ eco-metal:
 			$(ECO_RESULTS)/eco_nets.txt $(ECO_RESULTS)/6_0_eco_hold.def > $(ECO_LOGS)/6_0_eco_hold.log 2>&1; \
 		grep "^ECO: " $(ECO_LOGS)/6_0_eco_hold.log; \
 		grep -q "^ECO: wrote" $(ECO_LOGS)/6_0_eco_hold.log || exit 1; \
-		ECO_HOLD_DEF=$(abspath $(ECO_RESULTS))/6_0_eco_hold.def ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+		ECO_HOLD_DEF=$(abspath $(ECO_RESULTS))/6_0_eco_hold.def ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
 			$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route > /dev/null; \
 		grep "Number of violations\|^ECO: " $(ECO_LOGS)/6_0_eco_route.log | tail -2; \
 		grep -q "^ECO: routed" $(ECO_LOGS)/6_0_eco_route.log || exit 1; \

@@ -20,6 +20,11 @@ set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# End after a fixed number of rounds
+# A marker against a held wire, which the router cannot move, would keep it going to its 64th
+# round. The markers left are in the report, and sign-off's routing, drc and lvs judge them.
+append_env_var route_args ECO_ROUTE_ROUNDS -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$route_args
 write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 write_def $::env(RESULTS_DIR)/6_0_eco_routed.def

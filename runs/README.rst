@@ -277,11 +277,20 @@ Each row is one run of the flow that decided something. Figures are from the run
      - 0
      - 16,777
    * - :doc:`spares-1`
-     - cc1c2c6
-     - detailed placement, 153 spare groups (layout still building)
-     -
-     -
-     -
-     -
-     -
-     -
+     - 0871f60
+     - 153 spare groups, routed repair, swaps and sign-off (SIGNOFF PASS, recorded)
+     - +0.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 17,388
+   * - :doc:`eco-metal-1`
+     - 0871f60
+     - metal-only ECO of the trial change on spares-1 (SIGNOFF FAIL: routing, drc, lvs, electrical)
+     - +0.5
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 17,388

@@ -107,3 +107,37 @@ Not yet run
 -----------
 
 The routed repair, the SLVT swaps, the final stage and sign-off of this layout. The spare check, the scan flush and the timed pins check have not yet run on a final layout with spares.
+
+Routed repair, swaps and sign-off
+---------------------------------
+
+The first extraction of the routed layout failed sign-off's ``parasitics`` on all 306 tie nets, which had their tie cells' names (doc/design_review.rst, E5). The route stage now renames them (``scripts/spares_tie_nets.py``). The routed database of this run was renamed by that script before the routed repair, and the stamps of the route stage and those after it were written again for the new stage inputs, since the script on the original routed database gives the same file byte for byte. The routed repair took 5,854 s (its router 86 minutes at a peak of 38.5 GB, clean after its rounds), adding 1,520 cells, and ``make vt`` swapped 159 cells to SLVT. A run of the repair before that was stopped by the machine's memory limit, while a scratch ECO route ran beside it.
+
+``SIGNOFF_ARGS=--record scripts/signoff.sh`` on this build (flow of commit 0871f60) gave SIGNOFF PASS, 29 passed, and wrote the figures to ``runs/signoff.csv``. The project's own checks passed 8 of 9: the layout check failed on the 153 spare flip-flops, which are on no scan chain by design. The check now leaves them out and fails if one is on a chain, and it passed on the same layout afterwards. Figures against release 1.1 (runs/signoff-9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - With spares
+   * - Setup slack, ``func`` SS
+     - +3.1 ps
+     - +0.5 ps
+   * - Hold slack, worst corner
+     - +3.0 ps
+     - +7.1 ps (FF)
+   * - Cell area
+     - 16,777 um2
+     - 17,388 um2
+   * - Wire length, vias
+     - 1,083,347 um, 1,205,080
+     - 1,097,895 um, 1,239,909
+   * - Power, TT workload
+     - see runs/signoff-9
+     - 97.57 mW (macros 49.27 mW)
+   * - Static drop, worst net
+     - see runs/signoff-9
+     - 1.66% (11.6 mV, VSS), VDD 1.26%, VDD_TS 0.10%
+
+Setup at SS moved from +3.1 to +0.5 ps. The worst path lies in the smoother (``u_smooth/digit_negative_4[12]`` to ``partial_sums_5[379]``), where the 58 density groups take row space. It still meets the limit. The spare check on the final layout passed: 2,601 cells and 321.23 um2 as planned, moves from the plan at most 3.39 um, from the legal place at most 2.17 um, and from 115,267 logic cells to the nearest whole group a median of 7.2 um, 95% 14.4 um, 99% 17.7 um and a maximum of 62.1 um, with 29 cells beyond 25 um (repair buffers and repeaters added after the plan). The layout picture of the final database with the spares was not drawn in this run.

@@ -350,12 +350,18 @@ def check_scan(check, block):
             problems.append(f"chain {index} ends on {chain[0].getName()}, which samples another domain or a reset port")
         chained |= {inst.getName() for inst in chain}
         lengths.append(f"{index}:{'/'.join(sorted(str(d) for d in domains))}:{len(chain)}")
-    missing = scan_flops - chained
+    # Leave the spare flip-flops off the chains
+    # They are tied and unused until a metal-only ECO takes one (doc/floorplan.rst, Spare cells).
+    spares = {name for name in scan_flops if re.fullmatch(r"spare_g\d+_dff\d+", name)}
+    missing = scan_flops - spares - chained
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[0]}")
+    if spares & chained:
+        problems.append(f"{len(spares & chained)} spare flip-flops on a chain, e.g. {sorted(spares & chained)[0]}")
     print("      chains " + " ".join(lengths), flush=True)
     check.item("scan chains", not problems,
-               f"16 chains, one clock domain each, {len(chained)} flops" if not problems else problems[0])
+               f"16 chains, one clock domain each, {len(chained)} flops, {len(spares)} spare flip-flops on none"
+               if not problems else problems[0])
 
 
 def check_layers(check, block, settings):

@@ -218,11 +218,15 @@ def main():
         keep = kind not in ("dff", "icg")
         if spare["dont_touch"] != keep:
             dont_touch.append(f"{name} dont_touch {spare['dont_touch']}")
+    # Judge used spares: a patch may leave an input tied, but not every one, and the output must drive
     for name in used:
-        for pin in pins.get(name, []):
-            if pin["dir"] == "INPUT" and pin["drivers"].split("/")[0].startswith("spare_g") and "_tie" in pin["drivers"]:
-                problems.append(f"used spare {name} still has {pin['pin']} on a tie")
-                break
+        inputs = [pin for pin in pins.get(name, []) if pin["dir"] == "INPUT"]
+        tied = [pin for pin in inputs if pin["drivers"].split("/")[0].startswith("spare_g") and "_tie" in pin["drivers"]]
+        outputs = [pin for pin in pins.get(name, []) if pin["dir"] == "OUTPUT"]
+        if inputs and len(tied) == len(inputs):
+            problems.append(f"used spare {name} has every input on a tie")
+        if not any(pin["net"] != "-" and (pin["loads"] or pin["ports"]) for pin in outputs):
+            problems.append(f"used spare {name} drives nothing")
     for name, spare in spares.items():
         if parsed[name] and parsed[name][1] == "tie" and name not in used:
             tie_pins = pins.get(name, [])

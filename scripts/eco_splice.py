@@ -141,6 +141,14 @@ for name, layers in sorted(old_masks.items()):
     if layers - new_masks:
         print(f"ECO: {name} was routed on {' '.join(sorted(layers - new_masks))} as well")
 order = [layer.getName() for layer in tech.getLayers() if layer.getType() in ("ROUTING", "CUT")]
+# Write the new wires' shapes, for the drawn windows of the drc check
+dbu = target.getDbUnitsPerMicron()
+with open(os.path.join(os.path.dirname(out_file), "eco_shapes.tsv"), "w") as shapes_file:
+    for name in changed:
+        net = target.findNet(name)
+        if net.getWire() is not None:
+            for layer, x1, y1, x2, y2 in wire_shapes(net.getWire()):
+                shapes_file.write(f"{name}\t{layer}\t{x1 / dbu}\t{y1 / dbu}\t{x2 / dbu}\t{y2 / dbu}\n")
 print("ECO: masks changed: " + " ".join(sorted(masks, key=order.index)))
 print("ECO: masks held: " + " ".join(layer for layer in order if layer not in masks))
 
