@@ -507,5 +507,5 @@ Procedure
 2. Resynthesize the patched RTL with ``make eco-synth``. The netlist is the reference of sign-off's ``equiv`` check, and it shows which registers and gates the change needs.
 3. Write the gate-level patch in the commands of ``flow/eco_patch.tcl``. ``eco_take`` takes the nearest unused spare of a kind and frees its inputs from the tie, ``eco_wire``, ``eco_drive`` and ``eco_tie`` connect pins, and ``eco_source``, ``eco_sink`` and ``eco_expect_root`` find and check existing nets. Reach every existing net through a pin of a named register or synthesized gate, never by its name, because the routed repair adds buffers and names their nets afresh. The trial's patch is ``tests/cases/eco_trial/eco.tcl``.
 4. Simulate the patched netlist (``tests/cases/eco_trial/apply.tcl`` writes it, ``run.sh netlist`` runs the trial's own bench on it and ``bench_netlist.sh`` the top-level bench).
-5. Run ``make eco-metal PATCH=path/to/patch.tcl``. The stage reads the release's final database, applies the patch, fails if a cell was added or removed, and unroutes every net whose pins changed. It writes a scratch DEF in which every other net is a special net with its wires, vias and patches as special wiring (``scripts/eco_hold.py``), so the router can neither rip them up nor route them again. It routes the changed nets alone in that scratch layout on M2 to ``ECO_TOP_LAYER`` (M4 unless you set it) and copies their new wires into the patched database (``scripts/eco_splice.py``), which fails unless each copy has the shapes and patches of the routed net. The final report, the GDS and the spare check, with the used spares listed, follow in the flow variant ``eco_trial`` (``ECO_VARIANT``). The log names every mask that the old or new wires of the changed nets draw on.
+5. Run ``make eco-metal PATCH=path/to/patch.tcl``. The stage reads the release's final database, applies the patch, fails if a cell was added or removed, and unroutes every net whose pins changed. It writes a scratch DEF in which every other net is a special net with its wires, vias and patches as special wiring (``scripts/eco_hold.py``), so the router can neither rip them up nor route them again. It routes the changed nets alone in that scratch layout on M2 to ``ECO_TOP_LAYER`` (M6 unless you set it) for at most ``ECO_ROUTE_ROUNDS`` rounds (12) and copies their new wires into the patched database (``scripts/eco_splice.py``), which fails unless each copy has the shapes and patches of the routed net. The final report, the GDS and the spare check, with the used spares listed, follow in the flow variant ``eco_trial`` (``ECO_VARIANT``). The log names every mask that the old or new wires of the changed nets draw on.
 6. Set the ``layers`` of ``[frozen]`` in ``signoff/cac_eco.toml`` to the masks that the log names as held, and run ``signoff run signoff/cac_eco.toml``. The configuration starts from the release's final database and keeps ports, placement, base layers, clock tree (the taken spare flip-flops excepted), pins, pin order and outline. ``equiv`` compares the layout with the resynthesized patched RTL and ``rtl`` with the patched RTL, and every other check runs as for the release.

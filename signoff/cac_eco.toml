@@ -25,7 +25,7 @@ gds = "$results/6_final.gds"
 # Held since the release
 # The patch changes logic and connections on purpose, which equiv and rtl judge, so keep leaves
 # them out. It takes spares in place, so every cell and pin stays. The changed nets are routed
-# again whole on M2 to M4, and two of them (the pixel reset tap and the CONTROL address decode)
+# again whole on M2 to M6, and two of them (the pixel reset tap and the CONTROL address decode)
 # had wires on M5 and M6 that go, so the masks from V6 up are held.
 [frozen]
 start = "$start"
