@@ -37,7 +37,18 @@ SIGNOFF FAIL, 26 passed; failed: routing, drc, lvs, electrical. ``frozen`` passe
 
 The router's count (one marker) disagrees with sign-off's (one short and 18 corner spacings). Every corner spacing marker that sign-off names lies between a new wire and a held one, and the router in the scratch session reported none of them. Whether it leaves that rule out against special wiring was not traced. The slew misses are on the long new nets (about 140 um from ``_077927_`` and ``_077928_`` to the ring client spares, and 150 um from ``frame_start``), each driven by one spare of drive 1 or 2.
 
+DRC windows
+-----------
+
+``tests/cases/eco_trial/drc_windows.py`` (with the ``eco_shapes.tsv`` that ``scripts/eco_splice.py`` writes) places the new wires on the drc check's grid of 41 x 28 windows and finds each drawn window from the shapes in its GDS. The new wires, whole nets routed again among them, cross 82 windows. The draw of this run held 45 of them, and 37 were not drawn. No other ``--seed`` was run, so those 37 windows are unjudged.
+
+.. code-block:: text
+
+   drc_windows: the new wires cross 82 windows
+   drc_windows: build/signoff/cac_eco/drc: 230 windows drawn
+   drc_windows: 45 of 82 windows drawn, 37 not drawn
+
 Not done
 --------
 
-The windows that the new wires cross were not yet compared with the drc check's draw (``tests/cases/eco_trial/drc_windows.py`` lists them from ``eco_shapes.tsv``), and no other ``--seed`` was run. The trial bench and the top-level bench ran on the patched netlist of the routed layout before the repair (``tests/cases/eco_trial/README.rst``), not on the final ECO netlist, which gatesim simulated. The fixes (buffers or stronger spares on the long nets, a router setting for corner spacing, and the short) have not been tried.
+The trial bench and the top-level bench ran on the patched netlist of the routed layout before the repair (``tests/cases/eco_trial/README.rst``), not on the final ECO netlist, which gatesim simulated. The fixes (buffers or stronger spares on the long nets, a router setting for corner spacing, and the short) have not been tried. The window finder's grid and its vote have been checked only against the draw of release 1.1 (230 windows found as 230 distinct windows), not against the check's own list.
