@@ -22,7 +22,9 @@ patches = wire_patches(def_file)
 
 # Copy each held net's shapes to special wires
 # The router neither rips up nor reroutes a special net, and keeps to its shapes as it keeps to
-# the supply grid.
+# the supply grid. Wires are written as COREWIRE, because the router extends a special wire of
+# shape NONE by half its width at both ends, which hid the real line ends of held wires from its
+# corner spacing check (tests/cases/eco_trial/corner_case.sh).
 held = 0
 shapes = 0
 for net in block.getNets():
@@ -38,10 +40,10 @@ for net in block.getNets():
             odb.dbSBox_create(swire, via, point.getX(), point.getY(), "NONE")
         else:
             odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                              shape.xMax(), shape.yMax(), "NONE")
+                              shape.xMax(), shape.yMax(), "COREWIRE")
         shapes += 1
     for layer, dx1, dy1, dx2, dy2, x, y in patches.get(net.getName(), []):
-        odb.dbSBox_create(swire, tech.findLayer(layer), x + dx1, y + dy1, x + dx2, y + dy2, "NONE")
+        odb.dbSBox_create(swire, tech.findLayer(layer), x + dx1, y + dy1, x + dx2, y + dy2, "COREWIRE")
         shapes += 1
     odb.dbWire_destroy(wire)
     net.setSpecial()

@@ -34,13 +34,15 @@ set abort_next [eco_take nor $write_window]
 set abort_inverter [eco_take inv $write_window]
 set drain_inverter [eco_take xnor $write_window]
 set window_term [eco_take aoi21 $write_window]
-set pipeline_buffer [eco_take buf $pipeline_enable]
-set frame_buffer [eco_take buf $frame_start]
+set pipeline_buffer [eco_take bufh $pipeline_enable]
+set frame_buffer [eco_take bufh $frame_start]
 
 # Buffer the far taps at their registers
 # pipeline_enable sits about 100 um and frame_start about 150 um from write_window. A spare
 # buffer beside each register keeps the long wire off its QN net, which on pipeline_enable also
-# drives the enables of the pixel path clock gates.
+# drives the enables of the pixel path clock gates. The stronger of the two spare buffers
+# (BUFx4f) drives the long wires: with BUFx2 their far ends slewed 0.37 to 0.42 ns at SS, over
+# the 0.32 ns limit.
 eco_wire $pipeline_buffer A [eco_source $pipeline_enable QN]
 set pipeline_enable_n [eco_drive $pipeline_buffer Y eco_pipeline_enable_n]
 eco_wire $frame_buffer A [eco_source $frame_start QN]
@@ -174,10 +176,17 @@ eco_wire $dropped_next A $dropped_keep_n
 eco_wire $dropped_next B $ring_reset
 eco_wire $dropped_flop D [eco_drive $dropped_next Y eco_request_dropped_d]
 
+# Buffer the address decode at its gate
+# _077927_ (OR3) sits about 140 um from reply_data[31], and the long wire to the spare NOR2 there
+# slewed its five loads 0.46 ns at SS. A spare BUFx4f beside the OR3 drives the long wire.
+set address_buffer [eco_take bufh _077927_]
+eco_wire $address_buffer A [eco_source _077927_ Y]
+set not_control [eco_drive $address_buffer Y eco_not_control]
+
 # Add CONTROL bit 31 to the read term of reply_data[31]
 # _077960_ (AND3) is an answered read of any register, so the term is the ID read term or
 # (that and address CONTROL and request_dropped).
-eco_wire $read_term A [eco_source _077927_ Y]
+eco_wire $read_term A $not_control
 eco_wire $read_term B $dropped_n
 set control_dropped [eco_drive $read_term Y eco_control_dropped]
 eco_wire $read_or A1 [eco_source _077960_ Y]
