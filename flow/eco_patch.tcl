@@ -30,9 +30,23 @@ proc eco_centre {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Return the point halfway between two instances, in database units
+# eco_take takes it in place of a name to place a repeater on a long net.
+proc eco_midpoint {first second} {
+  lassign [eco_centre $first] x1 y1
+  lassign [eco_centre $second] x2 y2
+  return [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+}
+
 # Take the nearest unused spare of a kind and free its inputs from the tie
+# NEAR is an instance name or a point in database units.
 proc eco_take {kind near} {
-  lassign [eco_centre $near] x y
+  if {[llength $near] == 2 && [string is integer -strict [lindex $near 0]] && [string is integer -strict [lindex $near 1]]} {
+    lassign $near x y
+    set near [format "(%.1f, %.1f) um" [expr {$x / double($::eco_dbu)}] [expr {$y / double($::eco_dbu)}]]
+  } else {
+    lassign [eco_centre $near] x y
+  }
   set best ""
   set best_distance 1e18
   foreach inst [$::eco_block getInsts] {

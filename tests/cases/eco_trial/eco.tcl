@@ -36,17 +36,21 @@ set drain_inverter [eco_take xnor $write_window]
 set window_term [eco_take aoi21 $write_window]
 set pipeline_buffer [eco_take bufh $pipeline_enable]
 set frame_buffer [eco_take bufh $frame_start]
+set frame_repeater [eco_take bufh [eco_midpoint $frame_start $write_window]]
 
 # Buffer the far taps at their registers
 # pipeline_enable sits about 100 um and frame_start about 150 um from write_window. A spare
 # buffer beside each register keeps the long wire off its QN net, which on pipeline_enable also
 # drives the enables of the pixel path clock gates. The stronger of the two spare buffers
 # (BUFx4f) drives the long wires: with BUFx2 their far ends slewed 0.37 to 0.42 ns at SS, over
-# the 0.32 ns limit.
+# the 0.32 ns limit. The frame_start wire, about 175 um, still slewed 0.39 ns from one BUFx4f,
+# so a second one halfway repeats it.
 eco_wire $pipeline_buffer A [eco_source $pipeline_enable QN]
 set pipeline_enable_n [eco_drive $pipeline_buffer Y eco_pipeline_enable_n]
 eco_wire $frame_buffer A [eco_source $frame_start QN]
-set frame_start_n [eco_drive $frame_buffer Y eco_frame_start_n]
+set frame_start_far [eco_drive $frame_buffer Y eco_frame_start_far]
+eco_wire $frame_repeater A $frame_start_far
+set frame_start_n [eco_drive $frame_repeater Y eco_frame_start_n]
 
 # Connect the abort_wait register
 # The spare is on no scan chain, so SI is tied low. SE follows scan enable, so that a shift
