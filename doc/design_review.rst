@@ -253,7 +253,7 @@ Every bench run, unit bench and model self-test named here passed on the frozen 
      - The scan flush and the timed pins check leave out every register whose name starts with ``spare_``, so a functional register of that name would go unchecked.
      - Note
      - Only ``flow/spares.tcl`` uses the prefix, and the spare check fails on a cell named ``spare_`` that the plan lacks.
-     - Open: the stray name branch of the spare check has not been seen to fail
+     - ``tests/spares/run_bad.sh``: a stray ``spare_g999_inv0`` on a copy of the final layout of runs/spares-1 fails the check (``1 cells named spare_ that the plan lacks``)
    * - E3
      - Cells that later stages add can lie further than 25 um from a group, because the plan sees only the globally placed cells.
      - Note

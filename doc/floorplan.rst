@@ -187,9 +187,9 @@ The gates are the block's own LVT cells of the smallest drive that the flow uses
 
 Group centres stay 10 um apart, and a group's box keeps clear of the sensor's 5 um keepout and of the macros' 1 um halo. The budget is 2.1% of the placed logic area, because the routed area comes out about 9% above it. On the current netlist the plan has 153 groups (95 to cover, none needed for the edges and the ring client beyond those, and 58 for density), 2,601 cells and 321 um2, which is 1.9% of the routed standard-cell area of release 1.1 (16,777 um2).
 
-The tie nets are created with the names of their tie cells and renamed ``spare_g<group>_low0`` and ``_low1`` at the end of the route stage, because a net that shares its name with a cell reads in SPEF as a pin of that cell (doc/design_review.rst, E5). The combinational spares, the tie cells and the tie nets are dont_touch, so the tree builder, every repair, the routed repair and the SLVT swaps leave them alone. The spare flip-flops and clock gates are not dont_touch, because a dont_touch flip-flop stops the tree builder. Their clock pins are tied low with their other inputs, so the tree builder does not count them as sinks, no clock power is spent on them, and no timing path starts or ends at them. A fix connects the clock pin to a leaf net of the right clock, which lies within a few microns of every group. The spare flip-flops are on no scan chain. A chain through them would have to be restitched when one is used, and the spare would add a flop of unknown function to every shift. A fix that uses a spare flip-flop leaves it off the chains, at the cost of the faults in its cone, unless the patch also stitches it in.
+The tie nets are created with the names of their tie cells and renamed ``spare_g<group>_low0`` and ``_low1`` at the end of the route stage, because a net that shares its name with a cell reads in SPEF as a pin of that cell (doc/design_review.rst, E5). The combinational spares, the tie cells and the tie nets are dont_touch, so the tree builder, every repair, the routed repair and the SLVT swaps leave them alone. The spare flip-flops and clock gates are not dont_touch, because a dont_touch flip-flop stops the tree builder. Their clock pins are tied low with their other inputs, so the tree builder does not count them as sinks, no clock power is spent on them, and no timing path starts or ends at them. A fix connects the clock pin to a leaf net of the right clock, which lies within a few microns of every group. The spare flip-flops are on no scan chain. A chain through them would have to be restitched when one is used, and the spare would add a flop of unknown function to every shift. A fix that uses a spare flip-flop leaves it off the chains, at the cost of the faults in its cone, unless the patch also stitches it in. The layout check (``scripts/check_floorplan.py --final``) fails when a spare flip-flop is on a chain. ``tests/spares/run_chain_bad.sh`` splices one into chain 0 of a copy of the final layout and passes only when the check fails on it.
 
-Each spare keeps its planned place (``spare_x``, ``spare_y``) and its place after legalization (``spare_lx``, ``spare_ly``, written by ``flow/spares_placed.tcl``) as properties in the database. The spare check in ``make signoff`` (``scripts/check_spares.tcl`` and ``scripts/check_spares.py``) reads the final layout and fails when a planned spare is missing or resized, when one lies more than 10 um from its planned place or more than 5 um from its legal place, when an unused spare has an input that is not on its group's TIELO or an output that drives a load, when a spare lies in the sensor keepout or a macro halo, or when a spare is off the supplies. It also reports the count and area of each kind and the distance from every logic cell to the nearest whole group. ``tests/spares/run_bad.sh`` damages a copy of a layout (one spare removed, one resized, one moved by 20 um, one input taken off its tie) and passes only when the check fails on all four.
+Each spare keeps its planned place (``spare_x``, ``spare_y``) and its place after legalization (``spare_lx``, ``spare_ly``, written by ``flow/spares_placed.tcl``) as properties in the database. The spare check in ``make signoff`` (``scripts/check_spares.tcl`` and ``scripts/check_spares.py``) reads the final layout and fails when a planned spare is missing or resized, when one lies more than 10 um from its planned place or more than 5 um from its legal place, when an unused spare has an input that is not on its group's TIELO or an output that drives a load, when a spare lies in the sensor keepout or a macro halo, or when a spare is off the supplies. It also reports the count and area of each kind and the distance from every logic cell to the nearest whole group. ``tests/spares/run_bad.sh`` damages a copy of a layout (one spare removed, one resized, one moved by 20 um, one input taken off its tie, and an inverter added under the name ``spare_g999_inv0``) and passes only when the check fails on all five.
 
 Power grid
 ----------

@@ -140,4 +140,12 @@ The first extraction of the routed layout failed sign-off's ``parasitics`` on al
      - see runs/signoff-9
      - 1.66% (11.6 mV, VSS), VDD 1.26%, VDD_TS 0.10%
 
-Setup at SS moved from +3.1 to +0.5 ps. The worst path lies in the smoother (``u_smooth/digit_negative_4[12]`` to ``partial_sums_5[379]``), where the 58 density groups take row space. It still meets the limit. The spare check on the final layout passed: 2,601 cells and 321.23 um2 as planned, moves from the plan at most 3.39 um, from the legal place at most 2.17 um, and from 115,267 logic cells to the nearest whole group a median of 7.2 um, 95% 14.4 um, 99% 17.7 um and a maximum of 62.1 um, with 29 cells beyond 25 um (repair buffers and repeaters added after the plan). The layout picture of the final database with the spares was not drawn in this run.
+Setup at SS moved from +3.1 to +0.5 ps. The worst path lies in the smoother (``u_smooth/digit_negative_4[12]`` to ``partial_sums_5[379]``), where the 58 density groups take row space. It still meets the limit. The spare check on the final layout passed: 2,601 cells and 321.23 um2 as planned, moves from the plan at most 3.39 um, from the legal place at most 2.17 um, and from 115,267 logic cells to the nearest whole group a median of 7.2 um, 95% 14.4 um, 99% 17.7 um and a maximum of 62.1 um, with 29 cells beyond 25 um (repair buffers and repeaters added after the plan). The layout picture of the README (``runs/cac_layout.png``) was drawn afterwards from the same ``6_final.odb`` with ``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py``. It shows the 2,601 spare and tie cells in black, each drawn at least three pixels wide.
+
+The layout check's branch that fails a spare flip-flop on a scan chain was seen to fail afterwards on a copy of this ``6_final.odb`` (``tests/spares/run_chain_bad.sh``):
+
+.. code-block:: text
+
+   chain_bad: spare_g001_dff0 spliced in front of u_linebuf.data_delay\[141\]$_DFF_P_ on chain 0, written to build/own/spares_chain_bad/6_final.odb
+   FAIL  scan chains: 1 spare flip-flops on a chain, e.g. spare_g001_dff0
+   run_chain_bad: PASS: the layout check failed the spare flip-flop on a chain

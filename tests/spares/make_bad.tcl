@@ -35,5 +35,10 @@ $iterm disconnect
 $inst setDoNotTouch 1
 $tie_net setDoNotTouch 1
 
+# Add a cell under the spare prefix that the plan lacks
+set stray [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_L] spare_g999_inv0]
+$stray setLocation {*}[[$block findInst spare_g005_inv0] getLocation]
+$stray setPlacementStatus PLACED
+
 write_db $bad
 puts "make_bad: wrote $bad"

@@ -8,7 +8,7 @@ plan=${2:-build/cac/reports/asap7/cac/base/spares_plan.tsv}
 work=build/own/spares_bad
 mkdir -p $work
 
-# Damage a copy: one spare removed, one resized, one moved, one input off its tie
+# Damage a copy: one spare removed, one resized, one moved, one input off its tie, one stray name
 echo "run_bad: damaging a copy of $odb"
 SPARES_ODB=$odb SPARES_BAD_ODB=$work/bad.odb openroad -exit -no_init tests/spares/make_bad.tcl > $work/make_bad.log 2>&1 ||
   { echo "run_bad: FAIL: could not damage the copy"; tail -5 $work/make_bad.log; exit 1; }
@@ -20,7 +20,7 @@ python3 scripts/check_spares.py $work/dump.tsv --plan $plan > $work/check.log 2>
 status=$?
 cat $work/check.log
 missed=0
-for pattern in "planned spares missing" "spares resized" "further than .* from their planned place" "inputs not tied"; do
+for pattern in "planned spares missing" "spares resized" "further than .* from their planned place" "inputs not tied" "cells named spare_ that the plan lacks"; do
   if ! grep -q "^FAIL .*$pattern" $work/check.log; then
     echo "run_bad: the check missed: $pattern"
     missed=1
@@ -30,4 +30,4 @@ if [ $status -eq 0 ] || [ $missed -ne 0 ]; then
   echo "run_bad: FAIL: the spare check passed a damaged layout"
   exit 1
 fi
-echo "run_bad: PASS: the spare check failed the damaged layout on all four damages"
+echo "run_bad: PASS: the spare check failed the damaged layout on all five damages"
