@@ -262,7 +262,7 @@ Every bench run, unit bench and model self-test named here passed on the frozen 
    * - E4
      - The router's stand-alone check (``drt::check_drc -box``) reported 10 items in a 30 x 30 um window (100 to 130 um east, 200 to 230 um north) of ``5_2_route.odb`` of release 1.1, which its own routing had ended with no violation: 7 end-of-line keepouts, 2 metal spacings and 1 minimum width, each 8 x 18 nm on M2, on short M2 pieces between a VIA12 and a VIA23 of one net (``net21927`` at 106.73, 219.42 um). The same window reads 10 items after fill (``5_3_fillcell.odb``) and 17 on the final layout, whose routed repair the router had also ended clean. A router that reads such a layout back to route a few nets sees violations that it did not make, which fits the 595 of runs/shift-1.
      - Serious for a metal-only ECO
-     - The flagged 8 nm gap at ``net21927`` is covered in the database by an M2 wire of the same net from 106.704 to 106.758 um between the two via enclosures, so the check acts as if that wire were absent. ``make eco-metal`` holds every other net as special wiring, so the router neither rips up nor reads back any wire but the changed nets'. Its count still disagrees with sign-off's: one marker against one short and 18 corner spacings in runs/eco-metal-1.
+     - The flagged 8 nm gap at ``net21927`` is covered in the database by an M2 wire of the same net from 106.704 to 106.758 um between the two via enclosures, so the check acts as if that wire were absent. ``make eco-metal`` holds every other net as special wiring, so the router neither rips up nor reads back any wire but the changed nets'. Its count still disagrees with sign-off's: one marker against one short and 18 corner spacings in runs/eco-metal-1. The corner spacings came from the router's reading of the held wires (E8).
      - Sign-off's routing, drc and lvs on the ECO (runs/eco-metal-1): open
    * - E5
      - Each spare group's tie nets had the names of their tie cells (``spare_g040_tie1``). OpenSTA reads a SPEF node ``spare_g040_tie1:47`` of such a net as pin ``47`` of the cell, drops it and leaves the net partly annotated, so sign-off's ``parasitics`` failed all 306 tie nets of the routed layout with spares.
@@ -275,7 +275,12 @@ Every bench run, unit bench and model self-test named here passed on the frozen 
      - ``scripts/eco_def.py`` reads the patches from a DEF of the same database. ``scripts/eco_hold.py`` adds them to the held wires, and ``scripts/eco_splice.py`` copies them into the changed nets and fails unless each net's copy has the routed net's shapes and patch count.
      - ``make eco-metal`` (runs/eco-metal-1)
    * - E7
-     - The trial ECO's new wires break corner-to-corner spacing on M2 to M4 against held wires 18 times and short one held net, which the scratch router did not report, and its long new nets miss the slew limit at SS (0.46 ns against 0.32).
+     - The trial ECO's new wires broke corner-to-corner spacing on M2 to M4 against held wires 18 times and shorted one held net, which the scratch router did not report, and its long new nets missed the slew limit at SS (0.46 ns against 0.32).
      - Serious for a metal-only ECO
-     - Open. Buffer or upsize the long nets from spares, and find the router setting that keeps corner spacing to special wiring.
-     - ``signoff run signoff/cac_eco.toml`` (runs/eco-metal-1)
+     - The trial drives its three long nets from spare BUFx4f and repeats the 175 um ``frame_start`` tap halfway. The held wires are written so that the router sees their real ends (E8). In round 2 the short was gone (lvs passed) and one slew miss was left (0.39 ns on the ``frame_start`` tap), and routing and drc were not judged.
+     - ``signoff run signoff/cac_eco.toml`` (runs/eco-metal-1, rounds 1 to 3): open until round 3 is judged
+   * - E8
+     - The router reads a special wire of shape ``NONE`` with its ends extended by half its width (9 nm on M2 and M3). Held wires written so hid their real line ends, so the router in the scratch layout neither reported nor avoided corner spacing to them, and patched its own wires to 0 to 3 nm of the real ends.
+     - Serious for a metal-only ECO
+     - ``scripts/eco_hold.py`` writes the held wires as ``COREWIRE``, which the router reads at their real length.
+     - ``tests/cases/eco_trial/corner_case.sh`` on a crop of round 1: the router's check saw 1 of 6 corner pairs with ``NONE`` and 6 of 6 with ``COREWIRE``, and the changed nets routed again left 2 pairs with ``NONE`` and none with ``COREWIRE`` (runs/eco-metal-1)

@@ -509,3 +509,21 @@ Procedure
 4. Simulate the patched netlist (``tests/cases/eco_trial/apply.tcl`` writes it, ``run.sh netlist`` runs the trial's own bench on it and ``bench_netlist.sh`` the top-level bench).
 5. Run ``make eco-metal PATCH=path/to/patch.tcl``. The stage reads the release's final database, applies the patch, fails if a cell was added or removed, and unroutes every net whose pins changed. It writes a scratch DEF in which every other net is a special net with its wires, vias and patches as special wiring (``scripts/eco_hold.py``), so the router can neither rip them up nor route them again. It routes the changed nets alone in that scratch layout on M2 to ``ECO_TOP_LAYER`` (M6 unless you set it) for at most ``ECO_ROUTE_ROUNDS`` rounds (12) and copies their new wires into the patched database (``scripts/eco_splice.py``), which fails unless each copy has the shapes and patches of the routed net. The final report, the GDS and the spare check, with the used spares listed, follow in the flow variant ``eco_trial`` (``ECO_VARIANT``). The log names every mask that the old or new wires of the changed nets draw on.
 6. Set the ``layers`` of ``[frozen]`` in ``signoff/cac_eco.toml`` to the masks that the log names as held, and run ``signoff run signoff/cac_eco.toml``. The configuration starts from the release's final database and keeps ports, placement, base layers, clock tree (the taken spare flip-flops excepted), pins, pin order and outline. ``equiv`` compares the layout with the resynthesized patched RTL and ``rtl`` with the patched RTL, and every other check runs as for the release.
+7. Run the trial's own bench and the top-level bench on the ECO's ``6_final.v`` (step 4), because the routed layout can differ from the database that the patch was written on, and read the slack at the changed registers from sign-off's timing tables (``tests/cases/eco_trial/eco_slack.sh``).
+8. Find the drc windows that the new wires cross (``tests/cases/eco_trial/drc_windows.py`` with the ``eco_shapes.tsv`` of the stage) and judge those that the default draw left out with further draws (``signoff run signoff/cac_eco.toml --only drc --seed N --out ...``).
+
+Drive every new wire longer than about 80 um from a spare BUFx4f, and repeat it every 80 to 90 um. The spare gates are of drive 1, and even a BUFx4f drove 175 um of new wire to 0.39 ns of slew at SS (0.36 ns at FF) against the 0.32 ns limit, because the wire's own delay binds there (runs/eco-metal-1, round 2). Take a tap next to its source register through a spare buffer, so that the long wire stays off the register's existing net.
+
+Time
+^^^^
+
+On this block a round takes about two hours of machine time once the patch is written. ``make eco-metal`` took 14 minutes (822 s, of which the router took 4 minutes at eight threads and 10.3 GB). The trial's own bench on the netlist took 9 minutes in Icarus, the top-level bench 4 minutes after a Verilator build of about 14 minutes, and the sign-off run of the ECO about 45 minutes with every check, of which routing and drc take the longest. Each further drc draw takes about 25 minutes.
+
+Limits
+^^^^^^
+
+- Reach. Every logic cell has a whole spare group within 20.4 um for 99% of the cells (median 7.5 um, at most 62.1 um, 137 cells beyond 25 um). A group holds one flip-flop and one clock gate, so a fix that needs two flip-flops at one register takes the second from the next group, about 20 to 30 um away, and a fix of more than about a dozen gates at one place draws on three or more groups.
+- Mix. Only the kinds of the mix exist: inverters, BUFx2, BUFx4f, NAND2, NOR2, AOI21, OAI21, AOI22, XOR2, XNOR2, SDFHx1 and ICGx1, all of drive 1 but the buffers. An XNOR2 or XOR2 with one input tied low serves as a spare inverter or buffer. A wider function is built from these, which costs depth.
+- Timing at the pixel clock. The trial's pixel path fix, three or four spare gates deep with up to 175 um of wire, kept 267.5 ps of setup slack at SS (runs/eco-metal-1, round 2). A fix on a path that already binds, such as the smoother's (+0.5 ps at SS in the release), cannot be made with spares and new metal alone, because every spare and every added wire adds delay and the cells in the path cannot be resized.
+- Masks. The stage routes each changed net again whole, so a net that gains a load loses its old wires on every layer that they used. In the trial two such nets had wires on M5 and M6, so the masks from M1 to M6 and V1 to V5 change and V0 and V6 up are held. Routing only a branch to the old wire would hold more masks, and the stage does not do that.
+- The router in the scratch layout sees the held wires as special wiring. It reads a special wire of shape ``NONE`` 9 nm longer at each end and then misses corner spacing to the real line end, so ``scripts/eco_hold.py`` writes the held wires as ``COREWIRE`` (doc/design_review.rst, E8).
