@@ -139,3 +139,48 @@ Router and held wires
 The held wires were special wires of shape ``NONE``. For that shape the router's reader extends a special wire by half its width at both ends (9 nm on M2 and M3, 12 nm on M4), and every other shape is read at its real length. A held line end was therefore hidden under 9 nm of wire that exists only in the router's view. A new wire on the next track then faced a parallel run rather than a corner, and the corner spacing check, which starts only at a polygon corner of the facing net, was never reached. Where the router did see a corner, it patched its own wire to 1 nm past the phantom end, which leaves 0 to 3 nm against the real one, as most of sign-off's pairs show. With the held wires written as ``COREWIRE`` the router's check sees all six pairs of the kept layout, and the changed nets routed again in the crop leave no pair, where with ``NONE`` they left two while the router reported none. ``scripts/eco_hold.py`` writes ``COREWIRE`` since commit 01e3812.
 
 The own check also finds 15 pairs of two unchanged nets on M2 (8 by 18 nm apart, 19.7 nm) that sign-off's list does not hold. Whether sign-off measures those differently or lists only pairs that touch a changed net was not traced.
+
+Round 3
+-------
+
+The patch and stage of commit 9606c2f: the held wires are written as ``COREWIRE`` (E8 of doc/design_review.rst), and a second spare BUFx4f (``spare_g099_bufh0``, 9.2 um from the point halfway between ``frame_start`` and ``write_window``) repeats the ``frame_start`` tap. That makes 19 spares and 51 changed nets, 32 of them unrouted, with 116,562 nets held (2,416,258 shapes). The router ended clean in its fourth round (5 min 29 s, peak 11.6 GB), and the stage took 1,147 s beside the routed repair of the clean build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 14 34
+
+   * - Function
+     - Spare
+     - um
+     - Near
+   * - ``u_input.abort_wait`` and its seven gates
+     - ``spare_g018_*``, ``spare_g037_*``, ``spare_g013_aoi210``
+     - 19.4 to 20.7
+     - ``u_input.write_window``
+   * - ``pipeline_enable`` tap
+     - ``spare_g082_bufh0``
+     - 7.3
+     - ``u_input.pipeline_enable``
+   * - ``frame_start`` tap and its repeater
+     - ``spare_g131_bufh0``, ``spare_g099_bufh0``
+     - 10.9, 9.2
+     - ``u_input.frame_start``, the halfway point
+   * - ``u_ring.request_dropped`` and its three gates
+     - ``spare_g111_*``
+     - 8.5 to 10.0
+     - ``u_ring.consume_packet``
+   * - Read term of ``reply_data[31]``
+     - ``spare_g030_nor0``, ``spare_g111_aoi210``, ``spare_g030_inv0``
+     - 13.1 to 13.9
+     - ``u_ring.reply_data[31]``
+   * - CONTROL address decode buffer
+     - ``spare_g025_bufh0``
+     - 8.7
+     - ``_077927_``
+
+On the ECO's ``6_final.v`` the trial bench passed 18 of 18 (``run.sh netlist``, 683 s of simulation) and the top-level bench with ``tb.patch`` 14 of 14 (``bench_netlist.sh``, runs 268 s). The own corner check of ``corner_case.py`` on the whole final layout of this round found no corner pair under 20 nm with a changed net (round 1: 17), and the same 15 pairs of two unchanged nets as in round 1:
+
+.. code-block:: text
+
+   corner_case: full.tsv: 226799 net layers, 3698256 convex corners
+   corner_case: 15 corner pairs under 20 nm, 0 with a changed net
