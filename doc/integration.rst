@@ -261,7 +261,7 @@ Each reset port is active low and asynchronous at the port. The clocks must run 
 A domain takes its reset values at the third rising edge of its clock after its port falls, and the first transfer that it accepts after the release is the one presented at the third rising edge after the port rises. Bring an instance up in this order:
 
 #. Start all three clocks and hold all three resets low. Keep every ring node in reset until the ring input has been idle for seven ``clk_ring`` cycles. The client's forwarding stage, bypass buffer and response sender have no reset, so until then it can send flits that no node sent.
-#. Release ``rst_ring_n`` and ``rst_pix_n``. A ring request for the status register or a lens table is answered with status ``01`` while the ring domain still sees the pixel domain in reset.
+#. Release ``rst_ring_n`` and ``rst_pix_n``. A pixel-domain request (a ``STATUS`` read or a lens table write) is answered with status ``01`` while the ring domain still sees the pixel domain in reset.
 #. Write the registers and both lens tables over the ring and set ``tables_loaded``. A lens table is written only while the pixel path is idle, which after the reset lasts until the first start of frame.
 #. Send the first frame.
 

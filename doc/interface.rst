@@ -171,6 +171,8 @@ Ports
      -
      - Scan chain outputs, 0 while ``scan_mode`` is 0
 
+Data, user, last and sop inputs are ignored while their valid is 0.
+
 The supplies are ``VDD`` (0.7 V), ``VSS`` and ``VDD_TS`` (0.7 V, sensor only), all on M9 bump pads.
 
 Fabric bit *i* of ``fab_in_data`` and ``fab_out_data`` sits at the same height on the west and east edges, and so do the credit bits.
@@ -201,7 +203,7 @@ The first transfer that a domain accepts after its reset rises at the port is th
 While a domain is in reset, it accepts nothing from its ports, and its valid outputs are 0, except the ring forwarding stage (see below). The other domains keep running.
 
 Pixel domain in reset
-  Input beats are dropped. ``pix_out_tvalid``, ``pix_out_tuser`` and ``pix_out_tlast`` are 0. Status counters return to 0, and the shadow registers to their reset values. After the reset the input stage waits for the next start of frame. A ring request for a pixel-domain resource (the status register or a lens table) is answered with status ``01`` while the ring domain sees the pixel domain in reset, and no handshake is started. A request already in progress when the pixel reset comes is answered with status ``01`` too, and a lens table write so answered may or may not have been performed.
+  Input beats are dropped. ``pix_out_tvalid``, ``pix_out_tuser`` and ``pix_out_tlast`` are 0. Status counters return to 0, and the shadow registers to their reset values. After the reset the input stage waits for the next start of frame. A pixel-domain request (a ``STATUS`` read or a lens table write) is answered with status ``01`` while the ring domain sees the pixel domain in reset, and no handshake is started. A request already in progress when the pixel reset comes is answered with status ``01`` too, and a lens table write so answered may or may not have been performed.
 
 Fabric domain in reset
   Words and credits presented at ``fab_in_*`` and ``fab_crd_in`` are dropped, and ``fab_out_valid`` and ``fab_crd_out`` are 0. The data stages have no reset, so ``fab_out_data`` keeps its last value. The chip holds the fabric idle for four ``clk_fab`` cycles around a fabric reset, since words are dropped in it without notice.
@@ -212,7 +214,7 @@ Ring domain in reset
 Pixel stream
 ------------
 
-A line is 3,856 beats with ``pix_in_tvalid`` high in every cycle, the last with ``pix_in_tlast``. A frame is ``FRAME_HEIGHT`` lines, the first beat of its first line with ``pix_in_tuser``. Between lines ``pix_in_tvalid`` is 0.
+A line is 3,856 beats with ``pix_in_tvalid`` high in every cycle, the last with ``pix_in_tlast``. A frame is ``FRAME_HEIGHT`` lines, the first beat of its first line with ``pix_in_tuser``. Between lines ``pix_in_tvalid`` is 0. Cycles are counted in rising edges of ``clk_pix``: a beat is presented at the edge that samples it, and an output beat leaves at the edge at which the receiver samples it.
 
 .. list-table::
    :header-rows: 1
@@ -248,13 +250,13 @@ The input stage is in one of five states: waiting for a start of frame, in a lin
      - ``pix_in_tvalid`` is 0 inside a line
    * - 20
      - Line length
-     - ``pix_in_tlast`` on beat x < 3,855, or missing on beat 3,855
+     - ``pix_in_tlast`` on beat x < 3,855, or missing on beat 3,855. Outside a line every beat counts as beat 0, except a beat without ``pix_in_tuser`` in the waiting state, which is dropped silently.
    * - 21
      - Early start of frame
      - ``pix_in_tuser`` inside a line, between the lines of a frame, while flushing, or less than 3,920 cycles after the last line start
    * - 22
      - Short blanking
-     - a line begins less than 3,920 cycles after the previous one began
+     - a beat without ``pix_in_tuser`` begins a line less than 3,920 cycles after the previous one began
    * - 23
      - Extra line
      - a beat without ``pix_in_tuser`` while flushing or after the frame is done
@@ -269,7 +271,7 @@ A word that the first stage samples from ``fab_in_data`` and ``fab_in_valid`` at
 Register ring
 -------------
 
-The ring carries 16-bit flits. A packet starts with a header flit marked by ``sop``, and its flits follow in consecutive cycles with no empty cycle between them. The client keeps that rule for every packet that it forwards or sends. The client forwards every flit that it does not consume one cycle after it arrives, so the ring keeps its order. It consumes a request addressed to ``ring_node_id``, performs it and sends a response of three flits. It takes one request at a time. The client is busy from the edge at which a request's header is sampled up to, but not including, the edge at which the next node samples the last flit of its response. A request for this node whose header is sampled while the client is busy is forwarded unanswered, as is one whose header is sampled while the client is in reset.
+The ring carries 16-bit flits. A packet starts with a header flit marked by ``sop``, and its flits follow in consecutive cycles with no empty cycle between them. The client keeps that rule for every packet that it forwards or sends. The client forwards every flit that it does not consume one cycle after it arrives, so the ring keeps its order. It consumes a request addressed to ``ring_node_id``, performs it and sends a response of three flits. It takes one request at a time. The client is busy from the edge at which a request's header is sampled up to, but not including, the edge at which the next node samples the last flit of its response. A request cut short ends the busy time at the header that cuts it. A request for this node whose header is sampled while the client is busy is forwarded unanswered, as is one whose header is sampled while the client is in reset.
 
 Packet formats
 ^^^^^^^^^^^^^^
@@ -404,7 +406,7 @@ Registers are 32 bits wide, and bits that the table does not name read as 0. The
      -
      - Blue lens table entry i, same fields
 
-A read of ``STATUS`` and a write of a lens table entry are pixel-domain requests. They cross to the pixel domain, and while the ring domain sees the pixel domain in reset they are answered at once with status ``01``. A lens table entry is written only while the pixel path is idle: from the cycle after the frame's last output pixel has left to the next accepted start of frame, or from the end of the pixel reset to the first start of frame. A write that arrives in the pixel domain outside that window is not performed and is answered with status ``10``. A write that meets a start of frame is either performed before the frame or refused, and the response says which. Reads of a lens table address, writes of ``ID``, ``STATUS`` and ``SENSOR``, and every other address are answered with status ``11`` and change nothing.
+A read of ``STATUS`` and a write of a lens table entry are pixel-domain requests. They cross to the pixel domain, and while the ring domain sees the pixel domain in reset they are answered at once with status ``01``. A lens table entry is written only while the pixel path is idle: from the cycle after the frame's last output pixel has left to the next accepted start of frame, or from the end of the pixel reset to the first start of frame. A frame abandoned by a protocol error before the end of its third flush line keeps the window shut until a later frame's last output pixel has left, or until a pixel reset. An error after the third flush line has ended does not change the window: it opens in the cycle after the frame's last output pixel would have left, as for a complete frame, and stays open until the next accepted start of frame. A start of frame refused as a protocol error leaves the window as it was, also once the window has opened. A write that arrives in the pixel domain outside that window is not performed and is answered with status ``10``. A write that meets a start of frame is either performed before the frame or refused, and the response says which. Reads of a lens table address, writes of ``ID``, ``STATUS`` and ``SENSOR``, and every other address are answered with status ``11`` and change nothing.
 
 The counters in ``STATUS`` saturate (at 524,287 and 255) and return to 0 only at a pixel reset. The parity error count grows by the number of line buffer macros whose read word fails its parity check in each read cycle (0 to 12). A word is checked only once the buffer has been written with a whole line of real data since reset (see the specification).
 

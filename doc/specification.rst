@@ -105,7 +105,7 @@ The horizontal pass gives h[r] = sum over taps of K[f\ :sub:`x`][t] x P(x + i\ :
 Smoother
 --------
 
-The smoother forms a weighted mean of the colour differences R - G and B - G over the centre and its neighbours (i, j), i = -h to h and j = -2 to 2, where h = (``SMOOTH_WIDTH`` - 1) / 2. ``SMOOTH_WIDTH`` is 3, set from the first synthesis (see runs/), so the neighbours span 3 columns and 5 rows.
+The smoother forms a weighted mean of the colour differences R - G and B - G over the centre and its neighbours (i, j) other than (0, 0), i = -h to h and j = -2 to 2, where h = (``SMOOTH_WIDTH`` - 1) / 2. ``SMOOTH_WIDTH`` is 3, set from the first synthesis (see runs/), so the neighbours span 3 columns and 5 rows.
 
 Each neighbour takes red and blue at the centre's offset rounded to the whole pixel, so that the fringe that the resampler removed is not smoothed back in. For a channel with blended offset (o\ :sub:`x`, o\ :sub:`y`), r\ :sub:`x` = (o\ :sub:`x` + 4) >> 3 and r\ :sub:`y` = (o\ :sub:`y` + 4) >> 3, both in -2 to 2. Neighbour (i, j) then uses:
 
@@ -152,7 +152,7 @@ Six lines are held in twelve ``fakeram7_2048x39`` macros. Line buffer j (0 to 5)
 
 The buffers form a cascade. Within a line, reads and writes alternate: in the cycle after beat 2k enters the input register every buffer reads address k, and three cycles later every buffer writes address k. Buffer 0 stores the incoming pair, and buffer j stores what buffer j - 1 read. Every read of a word therefore happens before any write to it. The cascade writes address 1,927 three cycles after the line's last beat enters the input register. Read data are registered next to the macro pins, and that register feeds the window, the next buffer's write data and the parity check.
 
-Parity is checked only where a buffer holds real data. A flag for each buffer starts at 0 after reset. At the end of each complete line (real or flush), buffer 0's flag is set, and buffer j's flag is set if buffer j - 1's flag was already set when that line began. A line cut short by a protocol error sets no flag. The parity error count grows, in each read cycle, by the number of macros of flagged buffers whose word fails the check.
+Parity is checked only where a buffer holds real data. A flag for each buffer starts at 0 after reset. At the end of each complete line (real or flush), buffer 0's flag is set, and buffer j's flag is set if buffer j - 1's flag was already set when that line began. A line cut short by a protocol error sets no flag. An error while flushing ends the flush line at once, and it sets no flag. The parity error count grows, in each read cycle, by the number of macros of flagged buffers whose word fails the check.
 
 The kit's behavioural model returns X after a cycle without a read and ORs writes into the array, so simulation uses the project's own model, which powers up with random contents.
 

@@ -192,7 +192,7 @@ Each new check was seen to fail once on a bad input. The RTL faults were planted
 Open points
 -----------
 
-- A start of frame that a protocol error abandons closes the lens table write window, and the window opens again only after a whole frame has left or at the end of a pixel reset. The interface names only those two windows, so the RTL follows it, but a lens table write after a protocol error is refused with status 10 although the pixel path is idle. ``power_up`` resets the pixel domain again before it loads the tables for this reason.
+- After a frame that a protocol error abandons, a lens table write can be refused with status 10 although the pixel path is idle (the write window is given in the interface, Registers). ``power_up`` resets the pixel domain again before it loads the tables for this reason.
 - Which frame a register write acts from near a start of frame is not tested (design review C2).
 - The testbench sees a shadow capture that a reset cut only through later register writes and the next frame. It cannot read the shadow registers.
 - The random starts are seen to fail on power-up contents that reach ``STATUS``, but not on those left in the gated registers of the pixel path, and on an unreset ``SENSOR`` register only when the sensor has settled before the reset, as in one of the three random-start runs.

@@ -73,7 +73,7 @@ reason = "asynchronous reset ports, each sampled by a two-stage synchronizer in 
 scheme = "other"
 from = ["rst_fab_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets as synchronous inputs; the shift SDC times rst_pix_n and rst_ring_n against their clocks"
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets as synchronous inputs; the shift SDC times rst_fab_n against clk_fab"
 
 [[crossing]]
 scheme = "reset"
